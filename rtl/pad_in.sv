@@ -1,0 +1,15 @@
+// ============================================================================
+// pad_in.sv  Input pad wrapper
+// ============================================================================
+
+module pad_in (
+  inout  wire pad,
+  output wire to_core
+);
+
+  sg13g2_IOPadIn u_cell (
+    .pad (pad),
+    .p2c (to_core)
+  );
+
+endmodule
