@@ -171,7 +171,9 @@ The 16 codes of up to 4,096 chips are stored as 32-bit words. Code n, word j
 32 j + b. A chip bit of 0 stands for +1 and a 1 for -1. A code of length L
 (64 to 4,096 chips, set in CODE_LENGTH) occupies words 0 to W - 1, with
 W = 2 ceil(L / 64), so that every code has an even number of words. Bits above
-chip L - 1 in the last word are not used.
+chip L - 1 are not used. When L mod 64 lies between 1 and 32, the last word
+W - 1 holds no chip of its own, and the host must write it as a copy of word 0,
+because a fetch that wraps takes the chips after L - 1 from that word.
 
 Codes 0 to 7 are held in u_code0 (even words) and u_code1 (odd words), codes 8
 to 15 in u_code2 and u_code3. A host write to code memory waits for a free
@@ -266,7 +268,7 @@ configuration takes effect from the first visit that reads it.
 
 CHANNEL_CONFIG c enables channel c and selects its front-end. An enabled
 channel is visited once in every window of its front-end, and each visit
-processes all 64 samples of that window (section 9 of the specification). A
+processes all 64 samples of that window (Specification, section 3). A
 channel becomes enabled for the first window whose pass starts after the
 ENABLE write, and a disabled channel is not named for any later visit. The
 host should write a channel's state before it sets ENABLE, because the state

@@ -123,7 +123,10 @@ the visit is taken from the first word when chip div 32 equals w, and from the
 second word otherwise, at bit chip mod 32. The limits on code rate and tap
 spacing (Interface section 7.1) keep every chip of the visit within the two
 words. Because W is even, the two words always lie in different memories of a
-pair, and the second word wraps inside the code's own region.
+pair, and the second word wraps inside the code's own region. Where W is one
+word more than ceil(L / 32) (L mod 64 from 1 to 32), the last word is a copy of
+word 0, so a fetch of words W - 2 and W - 1 still finds chips 0 to 31 after the
+wrap.
 
 3.5 Epochs and dumps
 --------------------
