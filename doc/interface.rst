@@ -200,13 +200,19 @@ Writing a record sets the channel's DUMP_PENDING bit. If that bit is already
 set, the channel's DUMP_OVERRUN bit is set as well.
 
 A host read of a record's word 0 copies all ten words of the record into a read
-buffer at a moment between record writes, and clears the channel's
-DUMP_PENDING bit at that moment. Reads of words 1 to 9 of the same record are
-then served from the read buffer, so a burst that starts at word 0 always
-returns one whole record even when a new dump of that channel is written
-during the burst. A new dump written after the copy sets DUMP_PENDING again.
-A read of words 1 to 9 of a record that is not in the read buffer returns the
-dump memory's current content, which can mix two dumps.
+buffer at a moment between record writes. Reads of words 1 to 9 of the same
+record are then served from the read buffer, so a burst that starts at word 0
+always returns one whole record even when a new dump of that channel is
+written during the burst. The channel's DUMP_PENDING bit is cleared when word 9
+is served from the read buffer, unless a new record of that channel was
+written after the copy, which keeps DUMP_PENDING set. A read of words 1 to 9 of
+a record that is not in the read buffer returns the dump memory's current
+content, which can mix two dumps, and clears nothing.
+
+Note that a read burst fetches one word ahead of the host (section 3.1). A
+burst that ends after word 9 of a record therefore copies the next record into
+the read buffer without clearing its DUMP_PENDING bit, and a burst that stops
+after word 8 still counts its record as read.
 
 7 Channel state
 ===============
@@ -344,7 +350,8 @@ host write of a pipeline-owned field            dropped while the channel is ena
 host and pipeline on state port A               pipeline first, host in the next free cycle
 host write and fetch on one code memory         fetch first, write within 8 cycles
 host record copy and record write               copy waits for the record write to end
-dump record written during its read burst       burst from word 0 returns the older record whole
+dump record written during its read burst       burst from word 0 returns the older record whole,
+                                                DUMP_PENDING stays set for the new one
 record written while DUMP_PENDING is set        record replaced, DUMP_OVERRUN set
 dump queue full                                 scheduler waits in whole 8-cycle visit slots
 sample arrives while the FIFO is full           sample dropped, FEn_OVERRUN set
