@@ -13,6 +13,7 @@
     "rtl/test_ctrl.sv",
     "rtl/fe_capture.sv",
     "rtl/sample_fifo.sv",
+    "rtl/window_half.sv",
     "rtl/sample_window.sv",
     "rtl/spi_slave.sv",
     "rtl/host_bridge.sv",
@@ -29,25 +30,65 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk",      "period_ns": 8.51,  "target_ns": 8.51},
-    {"port": "fe0_clk",  "period_ns": 61.09, "target_ns": 61.09},
-    {"port": "fe1_clk",  "period_ns": 61.09, "target_ns": 61.09},
-    {"port": "spi_sclk", "period_ns": 40.0,  "target_ns": 40.0}
+    {
+      "port": "clk",
+      "period_ns": 8.51,
+      "target_ns": 8.51
+    },
+    {
+      "port": "fe0_clk",
+      "period_ns": 61.09,
+      "target_ns": 61.09
+    },
+    {
+      "port": "fe1_clk",
+      "period_ns": 61.09,
+      "target_ns": 61.09
+    },
+    {
+      "port": "spi_sclk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "kinneret_tb",
-    "files": ["tb/kinneret_tb.sv"],
+    "files": [
+      "tb/kinneret_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/kinneret_model.py",
-  "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

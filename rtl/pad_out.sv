@@ -3,7 +3,7 @@
 // ============================================================================
 
 module pad_out (
-  inout  wire pad,
+  output wire pad,
   input  wire from_core
 );
 
