@@ -96,7 +96,8 @@ makes the slave ignore the rest of the frame.
 The core answers a read within 25 core cycles of the last address bit, and it
 prefetches each following word of a burst as soon as the current word is
 loaded, so reads keep pace with SCLK up to 25 MHz. A write is posted and is
-carried out within 24 core cycles, before the next word of a burst can arrive.
+carried out within 40 core cycles, well before the next word of a burst can
+arrive (150 core cycles at 25 MHz).
 A write to a read-only location or to an unmapped address is dropped, and a
 read of an unmapped address returns 0.
 
@@ -261,7 +262,7 @@ Writes of frames 0 and 1 go to a write register. A write of frame 2 commits
 the whole word. While the channel is disabled, every bit is written. While it
 is enabled, only host-owned fields are written and the write to W3 to W7 is
 dropped. A committed write to a channel that has a visit in flight waits until
-that visit's write-back has ended, at most 16 core cycles.
+that visit's write-back has ended, at most 24 core cycles.
 
 Host reads of state may meet a visit of the same channel, and the order is
 then free: the read returns the word either before or after that visit's

@@ -207,6 +207,132 @@ decides not to dump, or once its record has been written to the dump memory.
 The dump queue holds 4 records, and the scheduler waits in whole 8-cycle
 slots while no credit is free.
 
+4.3 Schedule
+------------
+
+Visits follow a fixed 8-cycle slot grid. The scheduler runs a free phase
+counter, and cycle n of a visit has phase n mod 8. Cycle 0 is the cycle in
+which port B of the state memories is given the address of W0, so word w is
+presented in cycle w and lands in the read register beside the macros in
+cycle w + 2. Every later step of the visit is placed at a fixed cycle, and
+a step that handles lane-cycle m runs in its first cycle plus m. Slots
+overlap, so at any time three visits are in the pipeline (reads, lane
+processing and write-back).
+
+The channel of a slot is named in phase 1 of the slot before it, which also
+takes the dump credit. The name is copied into the slot record at phase 7,
+and port B is addressed straight from that record and the phase counter.
+
+**Memory ports**
+
+The port use of one visit is given in the following table. Cycles not listed
+leave the port to other visits, the host and the snapshot queue.
+
+======= ========================== ======================== ===========================
+Cycle   State port B               State port A             Code memories
+======= ========================== ======================== ===========================
+0 - 7   read W0 to W7, one a cycle
+3                                                           read the word pair
+8                                  write W0 (phases)
+9                                  write W2 (epoch counter)
+18 - 22                            write W3 to W7
+======= ========================== ======================== ===========================
+
+Seen from the port, the write-back of three slots interleaves into the
+phase pattern in the following table.
+
+====== ================================ ==========================
+Phase  State port A                     Source
+====== ================================ ==========================
+0      W0 of the previous slot          visit cycle 8
+1      W2 of the previous slot          visit cycle 9
+2 - 6  W3 to W7 of the slot before that visit cycles 18 to 22
+7      free                             host or snapshot word
+====== ================================ ==========================
+
+A slot without a visit leaves its write cycles free as well. The code
+memory pair of a visit is busy in cycle 3 only, so the host reaches a code
+memory within 2 cycles.
+
+**Datapath steps**
+
+The datapath steps are given in the following table. Per-visit constants are
+loaded through a clock gate in the cycle named, once per slot.
+
+======= =================================================================
+Cycle   Step
+======= =================================================================
+2       W0: VL chip of sample 0, code word pair addresses, start values
+3       W1: rates, distance to the code end 2^16 L - P, chips left in the
+        pair L - 32 w
+4       W2: dump period test E + 1 = N. Epoch test 64 R >= 2^16 L - P, new
+        phases, lane multiples l R, l RC
+5       epoch and period test give the dump decision and the new epoch
+        counter. Chip sequence of 64 bits from the code pair. Lane-cycle 0
+        of the code NCO and the carrier lane phases
+6       credit returned by a visit that does not dump
+5 + m   code NCO: lane fractions, sequence index, post-epoch lanes.
+        Carrier NCO: lane phases PC + (8 m + l) RC
+6 + m   8-chip window and tap offsets. Subcarrier lane phases. Wipe-off
+        I', Q' from the samples read in cycle 5 + m
+7 + m   chip select per lane and tap. Sideband values with the lane mask
+8 + m   code products and half trees of 4 lanes
+9 + m   tree sums
+10 + m  accumulate
+18 + g  write-back of group g (W3 + g)
+19 + g  dump words 2 g and 2 g + 1 of group g into the queue entry
+======= =================================================================
+
+The old accumulators of group g land in cycle 5 + g and are held until
+lane-cycle 0 adds them in cycle 10. The same hold register takes the final
+value in cycle 18 and serves the write-back and the dump words. Lane-cycle 0
+always lies before an epoch, because an epoch never falls at sample 0.
+
+**Epoch split**
+
+Sample k lies past the epoch when k R >= 2^16 L - P. The code NCO keeps
+2^16 L - P - 8 m R for lane-cycle m, and each lane compares it with its own
+l R. For a dumping visit the correlator masks the lanes past the epoch in
+the lane-cycle that holds it. A lane-cycle that starts at or after the epoch
+adds into a separate sum of POST_BITS bits (12 at LANES = 8), which becomes
+the new accumulator, while the accumulator keeps the dump value. A visit
+with no lane-cycle after its epoch (e = 64) writes back 0. Because the old
+value is added in lane-cycle 0, before any epoch, the dump path needs no adder
+of its own.
+
+4.4 Write-back rule
+-------------------
+
+The scheduler never names one channel for two consecutive slots, so the
+earliest revisit reads word w in cycle 16 + w. Each word must therefore be
+written in cycle 15 + w at the latest, which is 15 cycles after its read.
+The write cycles and their limits are given in the following table.
+
+====== ====== ======= ===== =======
+Word   Read   Written Limit Margin
+====== ====== ======= ===== =======
+W0     0      8       15    7
+W2     2      9       17    8
+W3     3      18      18    0
+W4     4      19      19    0
+W5     5      20      20    0
+W6     6      21      21    0
+W7     7      22      22    0
+====== ====== ======= ===== =======
+
+The accumulator words have no margin. Lane-cycle 7 is accumulated in cycle
+17, so W3 cannot be written before cycle 18. Moving any accumulate step one
+cycle later breaks the rule.
+
+No cycle reads and writes one address. A write in cycles 8 to 15 meets the
+reads of the next slot, which belongs to another channel. A write in cycle
+j from 16 on meets the read of word j - 16 of the slot after next, which can
+be the same channel, but j <= 15 + w gives j - 16 < w, so the words differ.
+
+A committed host write to a channel waits while any of the three slot records
+holds that channel, which covers its visit from the first read to the last
+write-back. The wait is at most 24 cycles for one visit.
+
 5 Memories
 ==========
 
@@ -250,3 +376,332 @@ The SPI bus carries the dumps. A burst of one record takes 8 + 16 + 8 + 320 =
 352 SCLK, or 14.1 us at 25 MHz, so 48 channels dumping every 1 ms take 68% of
 the bus. This is the design's limit, and longer dump periods leave the rest of
 the bus for rate updates and status.
+
+7 Clocks, resets and crossings
+==============================
+
+7.1 Clocks
+----------
+
+The periphery runs in four clock domains. Each pad clock reaches its domain
+through a clock_mux in test_ctrl, which selects clk when test_mode is 1, so
+that scan shifts every domain from the core clock pad. The domains are listed
+in the following table.
+
+=========== ============ ========= ==================================================
+Domain      Clock        Period    Units
+=========== ============ ========= ==================================================
+core        clk          8.51 ns   sample_window, host_bridge, time_mark, FIFO read side
+front-end 0 fe0_clock    61.09 ns  fe_capture 0, FIFO 0 write side
+front-end 1 fe1_clock    61.09 ns  fe_capture 1, FIFO 1 write side
+SPI         spi_clock    40 ns     spi_slave (MOSI on the rising edge, MISO on the falling edge)
+=========== ============ ========= ==================================================
+
+The front-end and SPI clocks are unrelated to clk and to each other. The only
+falling-edge flops are the MISO shifter's, and the only clock gates are the two
+per sample window (one per half), whose test enable is scan_en.
+
+7.2 Resets
+----------
+
+Every flop of the periphery has an asynchronous active-low reset. Each domain
+is asserted asynchronously and released on its own clock, except the SPI
+domain, whose clock runs only inside frames. The resets that test_ctrl derives
+are given in the following table.
+
+================ =========== =========================================== =============================================== ==========================================
+Reset            Domain      Asserted by                                 Released                                        Clears
+================ =========== =========================================== =============================================== ==========================================
+core_rst_n       clk         rst_n                                       second clk edge after rst_n rises               host_bridge, time_mark
+corr_rst_n       clk         core_rst_n, or one cycle after CORR_RESET   clk edge after the request ends                 datapath units
+fe0_core_rst_n   clk         core_rst_n, or one cycle after FE0_RESET    clk edge after the request ends                 FIFO 0 read side, windows 0, overrun event
+fe0_rst_n        fe0_clock   fe0_core_rst_n                              second fe0_clock edge after fe0_core_rst_n      capture 0, FIFO 0 write side, overrun flag
+spi_rst_n        spi_clock   rst_n                                       with rst_n                                      request fields and toggle, response sync
+spi_frame_rst_n  spi_clock   rst_n low or spi_csn high                   spi_csn falling                                 shifter, frame state, MISO
+================ =========== =========================================== =============================================== ==========================================
+
+Front-end 1 has the same resets as front-end 0. The soft reset requests are
+registers of host_bridge, and test_ctrl registers them once more so that the
+derived resets are free of glitches. In test_mode every derived reset is rst_n
+itself.
+
+The SPI domain has no clock while rst_n is low or between frames, so no
+synchronizer can release its resets. spi_frame_rst_n is released by spi_csn
+falling at least 10 ns before the first rising SCLK edge, and spi_rst_n by
+rst_n, which rises while spi_csn is high. Both are timed as recovery against
+the rising edge of spi_clock. Note that these flops are cleared only by the
+assertion itself, never by a clock edge, so a two-state simulation that starts
+from random flop states must give rst_n a falling edge and spi_csn a rising
+edge after time zero.
+
+While a reset holds a unit, its ports take no transfer: the FIFO neither writes
+nor reports a sample, a window reports no ready half and ignores a release,
+and the SPI shifter ignores SCLK.
+
+7.3 Reset lengths
+-----------------
+
+Because every flop is cleared asynchronously, no reset needs a count of clock
+edges to take effect. The minimum lengths are set instead by the release
+sequence and by the front-end clock, as given in the following table.
+
+=============== ============ ==================================================================
+Reset           Minimum      Derivation
+=============== ============ ==================================================================
+rst_n           250 ns       covers four front-end periods (244 ns). The release then takes
+                             two clk edges for core_rst_n, one for the soft reset flops and two
+                             front-end edges, at most 17 + 9 + 122 = 148 ns
+CORR_RESET      32 cycles    set by host_bridge. Nothing in the periphery needs more than one
+                             cycle, and the datapath pipeline of 16 cycles is cleared at once
+FE0_RESET       32 cycles    272 ns, above four front-end periods (244 ns). The core side is
+FE1_RESET                    released first, and the front-end side 61 to 122 ns later, so the
+                             read side sees an empty FIFO until the write side runs again
+spi_csn high    100 ns       the frame reset is asynchronous, and the gap exceeds its recovery
+                             and removal times by far
+=============== ============ ==================================================================
+
+A soft reset starts at the end of the SPI word that writes CONTROL. The next
+request can come at the earliest one word later (32 SCLK, 1.28 us or 150 core
+cycles), so every soft reset ends before the next host access and no access
+meets one.
+
+The first sample after a front-end reset is the one taken by the capture
+register on the first front-end edge after fe0_rst_n rises. It is sample 0 of
+window 0, and the window counter restarts at 0.
+
+7.4 Crossings
+-------------
+
+Every crossing is built as one of the schemes in the following table. The
+scheme names are those of the sign-off crossing check.
+
+====================== ================================ ================= =====================================================
+Crossing               Source                           Scheme            Construction
+====================== ================================ ================= =====================================================
+FIFO write pointer     fe, write_gray_q[4:0]            synchroniser      one sync_2ff per Gray bit into clk
+FIFO read pointer      clk, read_gray_q[4:0]            synchroniser      one sync_2ff per Gray bit into the front-end clock
+FIFO entries           fe, storage_q                    qualified         read only below the synchronized write pointer. The
+                                                                          entry enters a window half whose clock gate enable
+                                                                          is fifo_read, which follows from fifo_valid
+overrun event          fe, overrun_toggle_q             synchroniser      toggle per dropped sample, sync_2ff into clk, then
+                                                                          an edge detector
+SPI request            spi, request_toggle_q            synchroniser      sync_2ff into clk
+SPI request fields     spi, request_write_q,            qualified         held from the toggle until the response, copied
+                       request_address_q,                                 once when the synchronized toggle differs from the
+                       request_data_q                                     last one seen
+SPI response           clk, response_toggle_q           synchroniser      sync_2ff into spi_clock (rising edge)
+SPI read data          clk, response_data_q             qualified         loaded into the MISO shifter only when the
+                                                                          synchronized response matches the request toggle
+tm_in                  pad                              synchroniser      sync_2ff into clk, then an edge detector
+rst_n                  pad                              reset             reset_sync per clocked domain
+front-end soft reset   clk, fe0_release_q               reset             drives the front-end reset_sync
+SPI resets             rst_n, spi_csn                   other             asynchronous reset of the SPI domain, see 7.2
+====================== ================================ ================= =====================================================
+
+The Gray coding, the stability of held data and the pulse widths are not
+judged by the crossing check, and the testbench covers them.
+
+8 SPI timing
+============
+
+8.1 Frame decode
+----------------
+
+spi_slave counts the bits of each field and takes MOSI into its shift register
+on every rising edge. The bit on MOSI is also used in the edge that samples
+it, so that a write word whose last bit is followed at once by spi_csn rising
+is still issued. A request to the core is issued at the following rising
+edges:
+
+- a read of the first word, on the last address bit
+- a read of each next word (the prefetch), on the first bit of the current word
+- a write, on the 32nd bit of each word
+
+A request is not issued while the one before it is unanswered, which never
+happens within the timing below. A word load that finds no answer sends zeros.
+
+8.2 Read turnaround
+-------------------
+
+The read of the first word starts on the rising edge of the last address bit,
+called r24 below. Its answer is loaded into the MISO shifter on the falling
+edge after the last dummy bit (f32), and bit 31 is sampled by the host at r33.
+The steps of the core side are given in the following table, in core cycles
+from the request toggle.
+
+=========================================== =============
+Step                                        Core cycles
+=========================================== =============
+Request toggle through sync_2ff             2, plus 1 for an edge that misses setup
+Command copied                              1
+Decode, memory request raised               1
+Datapath acknowledge (state, dump)          18 at most (code 8)
+Answer and response toggle                  in the acknowledge cycle
+Total                                       24 at most (registers: 5)
+=========================================== =============
+
+The SPI side of the budget is given in the following table, in SCLK periods
+from r24 at 25 MHz.
+
+=========================================== ============ ==============
+Step                                        SCLK         ns
+=========================================== ============ ==============
+Response toggle in the first sync stage     by r31, 7    280
+Second sync stage                           r32, 8       320
+Shifter load                                f32, 8.5     340
+=========================================== ============ ==============
+
+The core must therefore answer within 280 ns, which is 32.9 core cycles. The
+specification allows the core 25 cycles (213 ns), so 67 ns (7.9 cycles) remain
+for clock-to-output, setup and wire of the crossing. A prefetch has 31.5 SCLK
+from its request to its load, of which 30 (1,200 ns) are left for the answer. Below 25 MHz every
+margin grows.
+
+8.3 Writes
+----------
+
+A write request leaves host_bridge at most 5 core cycles after its toggle (two
+or three synchronizer cycles, the copy and the decode). A state write can then
+wait up to 24 cycles for a visit's write-back and up to 8 for a free port A
+cycle, so a write is carried out within 40 cycles. The next word of a burst, and so the next request,
+follows 32 SCLK (150 core cycles) later. The request fields are reset by rst_n
+only, so they stay valid when spi_csn rises right after the last bit.
+
+8.4 MISO
+--------
+
+spi_miso comes straight from a flop on the falling edge of spi_clock, with no
+logic behind it. The flop is held at 0 while spi_csn is high, and the shifter
+sends 0 in every bit of a frame that is not read data. On the falling edge
+after the last bit of a read word the next word is loaded, so spi_miso shows
+bit 31 of the prefetched word until spi_csn rises.
+
+9 Host bridge
+=============
+
+9.1 Request sequence
+--------------------
+
+host_bridge takes one SPI request at a time. It copies the request fields,
+decodes the address in the next cycle, and then either answers at once
+(registers, the state read latch, dropped writes and unmapped reads) or raises
+one datapath request and answers in the cycle of its acknowledge. The answer
+is a 32-bit register and a response toggle. The datapath request fields are
+driven from the copied fields, which hold until the bridge is idle again. The
+address regions are decoded as in the following table.
+
+================ ============================ =========================================
+Region           Decode                       Datapath request
+================ ============================ =========================================
+registers        address 15:8 = 0x00          none
+code memory      0x1000 to 0x17FF             code_addr = address 10:0
+dump records     0x2000 to 0x21DF, reads      dump_addr = address 8:0
+channel state    0x4000 to 0x45FF             state_addr = address 10:2, frame = 1:0
+snapshots        0x6000 to 0x60BF, reads      state_addr = 384 + address 7:2
+================ ============================ =========================================
+
+Every other address reads 0 and drops writes, as do writes to dump records and
+snapshots.
+
+9.2 State access
+----------------
+
+The read latch holds one 96-bit word and its state address. A read of frame 0
+always reads the word and loads the latch. A read of frame 1 or 2 is served
+from the latch when its address matches, and otherwise reads the word and
+loads the latch. Frame 3 reads 0 without a datapath request. A commit to the
+latched word clears the latch.
+
+Writes of frames 0 and 1 go to a 64-bit write register, which keeps its
+content after a commit. A write of frame 2 commits {frame 2, write register}
+with the mask of the following table, chosen by the channel's ENABLE bit at
+the commit.
+
+========== ======================== ==========================
+Word       ENABLE = 0               ENABLE = 1
+========== ======================== ==========================
+W0         all 96 bits              bits 90:84
+W1         all 96 bits              bits 83:0
+W2         all 96 bits              bits 11:0
+W3 to W7   all 96 bits              commit dropped
+========== ======================== ==========================
+
+9.3 Registers
+-------------
+
+The registers follow the Interface, section 4. The points that the Interface
+leaves to the implementation are given in the following table.
+
+=============== ==============================================================================
+Register        Implementation
+=============== ==============================================================================
+CONTROL         each reset bit starts a 32-cycle counter and reads 1 while it runs. Writing
+                1 again while it runs restarts the 32 cycles. SNAP_REQUEST gives one
+                snap_request pulse in the cycle after the write
+STATUS          FE0_OVERRUN and FE1_OVERRUN are set by the overrun event and cleared by W1C
+                or by their front-end's soft reset. TM_EVENT is set by a tm_in edge. A set
+                in the same cycle as a W1C write wins
+TM_IN_WINDOW    both window counters, taken four or five core cycles after the tm_in edge,
+                in the same cycle as TM_EVENT is set
+TM_OUT_MATCH    compared by time_mark. The pulse starts in the cycle after the fe0 counter
+                steps onto the value, so a value equal to the counter when written waits
+                for the next lap
+CODE_LENGTH     reset to 1022 by rst_n only
+DUMP_OVERRUN0/1 a write gives a one-cycle dump_overrun_clear pulse of the written bits
+CHANNEL_CONFIG  ENABLE bits are held at 0 for the whole CORR_RESET. FE_SELECT is kept
+=============== ==============================================================================
+
+irq and err come from flops, one cycle after the flags that they combine.
+
+9.4 Read bursts over dump records
+---------------------------------
+
+A read burst prefetches the word after its last word. When that word is word 0
+of a dump record, the prefetch is a host read of word 0, so it copies that
+record into the read buffer. DUMP_PENDING is cleared only when word 9 of the
+copied record is served (Interface, section 6), so the prefetch of record
+c + 1 at the end of a burst of record c leaves DUMP_PENDING of channel c + 1
+set.
+
+10 Timing budgets
+=================
+
+The clock period is 8.51 ns. At the slow corner (1.08 V, 125 C) with 0.25 ns
+uncertainty, 5% derate and 0.18 ns for the scan flop, about 6.5 ns are left
+for logic and wire in each stage. The long paths and their logic estimates
+are given in the following table. The estimates use 2.5 to 3 ns for a 24-bit
+carry-propagate add, 2 ns for a 64:1 multiplexer and about 0.3 ns for a
+simple gate, and none of them is a timing run.
+
+============================ ========= ===================================================== ===========
+Path                         Cycle     Logic                                                 Estimate
+============================ ========= ===================================================== ===========
+state and code read          w + 2, 5  macro clock-to-output, no logic                       6.95 ns
+code word addresses          2         14-bit subtract, 16:1 length select and 12-bit add,   4.0 ns
+                                       7-bit increment and compare, 2:1 select
+epoch test and new code      4         36-bit compare, 28-bit subtract and add, 2:1 select   3.5 ns
+phase
+chip sequence                5         2:1 word select, 32-bit rotate, 64 x 2:1 select       2.5 ns
+sequence index               5 + m     20-bit add, then 6-bit add                            3.0 ns
+epoch remainder              5 + m     30-bit subtract                                       3.0 ns
+post-epoch lanes             5 + m     11-bit zero test, 19-bit compare                      2.0 ns
+carrier lane phase           5 + m     32-bit add, top three bits                            3.0 ns
+chip window                  6 + m     72 to 8 bit shift by a 6-bit index                    2.0 ns
+tap offset                   6 + m     8-bit add                                             1.5 ns
+wipe-off                     6 + m     carrier table, two 2 x 2 bit products, 6-bit add      2.0 ns
+chip select                  7 + m     8:1 multiplexer                                       0.8 ns
+sideband value               7 + m     mask gate, negate, 7-bit add                          2.0 ns
+half tree                    8 + m     XOR, two levels of 8 to 10 bit adds                   3.0 ns
+tree sum                     9 + m     three-input 10-bit add                                2.0 ns
+accumulate                   10 + m    2:1 select, 24-bit add, enable                        3.3 ns
+write-back data              18 + g    2:1 and 5:1 select, port A select, to macro pins      1.5 ns
+dump word                    19 + g    5:1 select, 24-bit shift, 16-bit saturation           3.5 ns
+dump memory data             any       40:1 word select, to macro pins                       2.5 ns
+channel naming               phase 1   48-bit priority encoder, mask update                  3.0 ns
+============================ ========= ===================================================== ===========
+
+The memory read paths leave about +0.78 ns for wire, which is why every
+macro output goes into a register placed beside it. The
+state read register drives the datapath on the far side of the correlator,
+so that wire is budgeted in the cycle after the read, where no step is
+longer than 4 ns.
