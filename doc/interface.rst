@@ -58,7 +58,10 @@ forwarded clock. A 2-bit component holds the sign in bit 1 (1 is negative) and
 the magnitude in bit 0 (1 is 3, 0 is 1), so the four codes 00, 01, 10 and 11
 stand for +1, +3, -1 and -3.
 
-Samples are numbered from 0 after the front-end leaves reset. Window w of a
+A front-end's reset is released by its own clock. After rst_n or the
+front-end's soft reset ends, the first two rising edges of its forwarded clock
+release the front-end, and the sample taken at the third rising edge is sample
+0. Later samples are numbered in order. Window w of a
 front-end holds samples 64w to 64w + 63, and sample k of a window is taken by
 lane k mod 8 in lane-cycle k div 8. The window counter of a front-end counts
 completed windows modulo 2^16 and restarts at 0 with the front-end's reset.

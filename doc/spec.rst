@@ -466,7 +466,8 @@ cycles), so every soft reset ends before the next host access and no access
 meets one.
 
 The first sample after a front-end reset is the one taken by the capture
-register on the first front-end edge after fe0_rst_n rises. It is sample 0 of
+register on the first front-end edge after fe0_rst_n rises, which is the third
+rising edge of the front-end clock after the reset ends (Interface, section 2). It is sample 0 of
 window 0, and the window counter restarts at 0.
 
 7.4 Crossings
