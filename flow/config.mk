@@ -18,7 +18,8 @@ export CORE_RTL     ?= $(filter-out $(REPO_DIR)/rtl/kinneret_chip.sv,$(wildcard 
 export VERILOG_FILES = $(CORE_RTL) $(REPO_DIR)/rtl/kinneret_chip.sv
 export SDC_FILE      = $(REPO_DIR)/constraints/func.sdc
 
-export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HDL_FRONTEND    = slang
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/keep_pads.tcl
 
 # ----------------------------------------------------------------------------
 # Kit views
@@ -59,6 +60,11 @@ export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDI
 export ABC_AREA           = 1
 export SYNTH_HIERARCHICAL = 0
 
+# Yosys's own technology-independent ABC pass turned the adders into ripple
+# chains (36 levels from carrier_nco.rate to base), so only the final,
+# timing-driven ABC run maps the logic
+export SYNTH_ARGS         = -noabc
+
 # Pads are kept out of mapping, or ABC uses input pads as buffers
 export DONT_USE_CELLS += sg13g2_IOPadIn sg13g2_IOPadOut4mA sg13g2_IOPadOut16mA \
                          sg13g2_IOPadOut30mA sg13g2_IOPadTriOut4mA sg13g2_IOPadTriOut16mA \
@@ -76,6 +82,9 @@ export REMOVE_ABC_BUFFERS = 1
 # Pads drive the ports, so no buffer goes between a pad and its port
 export DONT_BUFFER_PORTS  = 1
 
-export CORE_UTILIZATION   = 53
+export CORE_UTILIZATION  ?= 53
 export PLACE_DENSITY      = 0.62
+
+# Registers of the correlator, adder trees and accumulators, for the guide
+export CORRELATOR_CELLS  ?= u_core.u_correlator.* u_core.u_accumulator.*
 export NUM_CORES         ?= 8

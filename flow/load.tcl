@@ -1,0 +1,85 @@
+# ============================================================================
+# load.tcl  Views, corners and stage databases
+# ============================================================================
+
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set build_dir    $::env(BUILD_DIR)
+set repo_dir     [file dirname [file dirname [file normalize [info script]]]]
+
+set_thread_count $::env(NUM_CORES)
+
+proc read_views {} {
+  global platform_dir
+  define_corners slow fast
+  foreach lib [concat $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib $::env(ADDITIONAL_SLOW_LIBS)] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $::env(ADDITIONAL_FAST_LIBS)] {
+    read_liberty -corner fast $lib
+  }
+}
+
+proc read_stage {name} {
+  global platform_dir build_dir repo_dir
+  read_views
+  if {$name eq "1_synth"} {
+    read_db $build_dir/orfs/results/ihp-sg13g2/kinneret_chip/base/1_synth.odb
+  } else {
+    read_db $build_dir/$name.odb
+  }
+  read_sdc $repo_dir/constraints/func.sdc
+  source $platform_dir/setRC.tcl
+  set_flow_dont_use
+}
+
+# Cells kept out of sizing and repair, as the platform lists them, plus the
+# pads, which only the netlist may place
+proc set_flow_dont_use {} {
+  set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+  set_dont_use [get_lib_cells */sg13g2_IOPad*]
+}
+
+proc write_stage {name} {
+  global build_dir
+  write_db $build_dir/$name.odb
+}
+
+# A core cell over a memory, its halo or its pin channel joins the channel's
+# region. The resizer ignores regions and halos, and the legalizer would push
+# such a cell out sideways, up to 660 um, because the fenced channel blocks
+# the short way.
+proc join_channel_regions {halo} {
+  set block [ord::get_db_block]
+  set halo  [dbu $halo]
+  foreach region [$block getRegions] {
+    set channel [lindex [$region getBoundaries] 0]
+    set memory  [[$block findInst u_core.[$region getName].u_macro] getBBox]
+    set areas [list \
+      [list [$channel xMin] [$channel yMin] [$channel xMax] [$channel yMax]] \
+      [list [expr {[$memory xMin] - $halo}] [expr {[$memory yMin] - $halo}] \
+            [expr {[$memory xMax] + $halo}] [expr {[$memory yMax] + $halo}]]]
+    set group [$block findGroup g_[$region getName]]
+    set count 0
+    foreach cell [$block getInsts] {
+      if {![[$cell getMaster] isCore] || [$cell getGroup] ne "NULL"} continue
+      set box [$cell getBBox]
+      foreach area $areas {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+          $group addInst $cell
+          incr count
+          break
+        }
+      }
+    }
+    puts [format "regions: %d cells join region %s" $count [$region getName]]
+  }
+}
+
+proc um {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {um} {
+  return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
