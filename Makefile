@@ -19,7 +19,8 @@ ORFS_OUT = $(BUILD_DIR)/orfs/results/ihp-sg13g2/kinneret_chip/base
 SYNTH_DB = $(ORFS_OUT)/1_synth.odb
 
 .PHONY: all synth floorplan pads macros scan pdn global_place repair_timing \
-        detail_place place picture clean
+        detail_place place picture clean ci model-test xcheck check-floorplan \
+        signoff-function signoff-early
 
 all: place
 
@@ -81,6 +82,34 @@ $(BUILD_DIR)/9_detail_place.png: $(BUILD_DIR)/9_detail_place.odb flow/picture.tc
 	$(OPENROAD) flow/picture.tcl > $(BUILD_DIR)/logs/picture.log 2>&1
 	klayout -zz -r flow/picture.py >> $(BUILD_DIR)/logs/picture.log 2>&1
 	test -f $@
+
+# ----------------------------------------------------------------------------
+# Own checks and sign-off runs
+# ----------------------------------------------------------------------------
+
+model-test:
+	python3 model/test_model.py
+
+xcheck:
+	tests/xcheck/run_xcheck.sh
+
+check-floorplan: $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/9_detail_place.odb
+	CHECK_PART=floorplan CHECK_DB=$(BUILD_DIR)/2_floorplan.odb \
+	  $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/logs/check_floorplan.log | grep -E '^(pass|fail)|FLOORPLAN'
+	CHECK_PART=placed CHECK_DB=$(BUILD_DIR)/9_detail_place.odb \
+	  $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee -a $(BUILD_DIR)/logs/check_floorplan.log | grep -E '^(pass|fail)|FLOORPLAN'
+	grep -c "FLOORPLAN PASS" $(BUILD_DIR)/logs/check_floorplan.log | grep -qx 2
+
+SIGNOFF_CHECKS ?= lock,design,bench
+
+signoff-function:
+	signoff run signoff/kinneret_chip.toml --only $(SIGNOFF_CHECKS) -j $(NUM_CORES) --out build/signoff/function
+
+signoff-early: $(BUILD_DIR)/9_detail_place.odb
+	signoff run signoff/kinneret_chip.toml --early $(BUILD_DIR)/9_detail_place.odb -j $(NUM_CORES)
+
+# The test command of the README, run by .ci/run
+ci: model-test xcheck signoff-function place check-floorplan signoff-early
 
 clean:
 	rm -rf $(BUILD_DIR)

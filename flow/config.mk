@@ -88,3 +88,12 @@ export PLACE_DENSITY      = 0.62
 # Registers of the correlator, adder trees and accumulators, for the guide
 export CORRELATOR_CELLS  ?= u_core.u_correlator.* u_core.u_accumulator.*
 export NUM_CORES         ?= 8
+
+# ----------------------------------------------------------------------------
+# Routing (read by the own stages)
+# ----------------------------------------------------------------------------
+
+# Metal1 carries the cell pins and rails, and signals route on Metal2 to
+# TopMetal2
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal2

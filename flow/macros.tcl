@@ -28,11 +28,27 @@ proc memory {name} {
 set halo           20.0
 set pin_channel    80.0
 set shared_channel 100.0
-set gap            40.0
+set gap            41.0
 
 # Every memory has all its pins on the bottom edge (R0), or the top (MX)
+# place_macro snaps the origin to the track grid, which can push a memory
+# past the right or top core edge. It is then moved back by whole track
+# pitches (0.48 across, 0.42 up), which keeps its pins on the tracks.
 proc place_memory {name x y orient} {
-  place_macro -macro_name [[memory $name] getName] -location [list $x $y] -orientation $orient
+  global core_x1 core_y1
+  set inst [memory $name]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  set box [$inst getBBox]
+  set over_x [expr {[um [$box xMax]] - $core_x1}]
+  set over_y [expr {[um [$box yMax]] - $core_y1}]
+  set shift_x [expr {$over_x > 0.0 ? ceil($over_x / 0.48 - 1e-6) * 0.48 : 0.0}]
+  set shift_y [expr {$over_y > 0.0 ? ceil($over_y / 0.42 - 1e-6) * 0.42 : 0.0}]
+  if {$shift_x > 0.0 || $shift_y > 0.0} {
+    lassign [$inst getLocation] origin_x origin_y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$origin_x - [dbu $shift_x]}] [expr {$origin_y - [dbu $shift_y]}]
+    $inst setPlacementStatus LOCKED
+  }
 }
 
 proc width  {name} { return [um [[[memory $name] getMaster] getWidth]] }

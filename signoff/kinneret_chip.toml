@@ -38,3 +38,14 @@ sdc  = ["constraints/shift.sdc"]
 synth = "build/flow/1_synth.v"
 odb   = "build/flow/6_final.odb"
 gds   = "build/flow/6_final.gds"
+
+# Own checks, each shown to fail on a planted fault
+[[fault]]
+patch   = "tests/faults/xcheck_tm_out_reset.patch"
+command = "make xcheck"
+says    = "XCHECK FAIL"
+
+[[fault]]
+patch   = "tests/faults/floorplan_narrow_channel.patch"
+command = "make check-floorplan NUM_CORES=8"
+says    = "FLOORPLAN FAIL"
