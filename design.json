@@ -65,9 +65,20 @@
     "data": [
       "tests/cases"
     ],
+    "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=dump_all",
+      "+test=codes",
+      "+test=epochs",
+      "+test=snapshot",
+      "+test=host_writes",
+      "+test=spi",
+      "+test=chip_reset",
+      "+test=soft_reset",
+      "+test=overrun",
+      "+test=time_mark"
     ]
   },
   "spec": "doc/spec.rst",
