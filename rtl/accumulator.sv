@@ -159,6 +159,44 @@ module accumulator #(
   end
 
   // --------------------------------------------------------------------------
+  // Phase decodes, registered one cycle ahead
+  // --------------------------------------------------------------------------
+
+  // These selects drive several hundred bits each, so they come from local
+  // flops rather than from a decode of the shared phase counter.
+  logic       first_cycle;
+  logic       acc_enable;
+  logic [4:0] hold_read;
+  logic [4:0] writeback_select;
+  logic [4:1] dump_select;
+  logic [2:0] dump_group_q;
+  logic       dump_valid_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_cycle      <= 1'b0;
+      acc_enable       <= 1'b1;
+      hold_read        <= 5'd0;
+      writeback_select <= 5'd0;
+      dump_select      <= 4'd0;
+      dump_group_q     <= 3'd0;
+      dump_valid_q     <= 1'b0;
+    end else begin
+      first_cycle  <= (slot_phase == 3'd1);
+      acc_enable   <= (slot_phase == 3'd1) || !post_cycle[1];
+      dump_group_q <= slot_phase - 3'd2;
+      dump_valid_q <= writeback_valid && writeback_dump && (slot_phase >= 3'd2) && (slot_phase <= 3'd6);
+      for (int g = 0; g < 5; g++) begin
+        hold_read[g]        <= (slot_phase == 3'((4 + g) % 8));
+        writeback_select[g] <= (slot_phase == 3'(g + 1));
+      end
+      for (int g = 1; g < 5; g++) begin
+        dump_select[g] <= (slot_phase == 3'(g + 2));
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Accumulators, lane-cycle m in cycle 10 + m
   // --------------------------------------------------------------------------
 
@@ -198,19 +236,19 @@ module accumulator #(
     logic [POST_BITS-1:0] post_hold_value;
 
     assign tree_value = 24'(signed'(tree_sum[10*k +: 10]));
-    assign addend     = (slot_phase == 3'd2) ? hold[k] : acc[k];
+    assign addend     = first_cycle ? hold[k] : acc[k];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         acc[k]      <= 24'd0;
         post_acc[k] <= '0;
       end else begin
-        if (slot_phase == 3'd2) begin
+        if (first_cycle) begin
           post_acc[k] <= '0;
         end else if (post_cycle[2]) begin
           post_acc[k] <= post_acc[k] + POST_BITS'(signed'(tree_sum[10*k +: 10]));
         end
-        if (slot_phase == 3'd2 || !post_cycle[2]) begin
+        if (acc_enable) begin
           acc[k] <= addend + tree_value;
         end
       end
@@ -219,10 +257,10 @@ module accumulator #(
     always_ff @(posedge hold_clock[GROUP] or negedge rst_n) begin
       if (!rst_n) begin
         hold_value <= 24'd0;
-      end else if (slot_phase == 3'd2) begin
-        hold_value <= acc[k];
-      end else begin
+      end else if (hold_read[GROUP]) begin
         hold_value <= read_word[24*SLICE +: 24];
+      end else begin
+        hold_value <= acc[k];
       end
     end
 
@@ -242,15 +280,11 @@ module accumulator #(
   // Write-back data, group g in cycle 18 + g
   // --------------------------------------------------------------------------
 
-  logic [2:0] writeback_group;
-
-  assign writeback_group = slot_phase - 3'd2;
-
   always_comb begin
     accumulator_wdata = '0;
     for (int a = 0; a < 4; a++) begin
       for (int g = 0; g < 5; g++) begin
-        if (writeback_group == 3'(g)) begin
+        if (writeback_select[g]) begin
           if (g == 0) begin
             accumulator_wdata[24*a +: 24] = writeback_dump ? 24'(signed'(post_acc[a])) : acc[a];
           end else begin
@@ -267,14 +301,14 @@ module accumulator #(
 
   logic [23:0] dump_source [4];
 
-  assign dump_group = slot_phase - 3'd3;
-  assign dump_valid = writeback_valid && writeback_dump && (slot_phase >= 3'd3);
+  assign dump_group = dump_group_q;
+  assign dump_valid = dump_valid_q;
 
   always_comb begin
     for (int a = 0; a < 4; a++) begin
       dump_source[a] = hold[a];
       for (int g = 1; g < 5; g++) begin
-        if (dump_group == 3'(g)) begin
+        if (dump_select[g]) begin
           dump_source[a] = hold[4*g+a];
         end
       end

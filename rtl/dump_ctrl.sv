@@ -103,6 +103,7 @@ module dump_ctrl #(
 
   logic       writing;
   logic [3:0] write_word;
+  logic [8:0] write_address;
   logic       write_start;
   logic       host_wants_memory;
   logic       host_memory_busy;
@@ -124,18 +125,21 @@ module dump_ctrl #(
     if (!pipe_rst_n) begin
       writing       <= 1'b0;
       write_word    <= 4'd0;
+      write_address <= 9'd0;
       head_entry    <= '0;
       credit_return <= 1'b0;
     end else begin
       credit_return <= record_done;
       if (write_start) begin
-        writing    <= 1'b1;
-        write_word <= 4'd0;
+        writing       <= 1'b1;
+        write_word    <= 4'd0;
+        write_address <= head_base;
       end else if (record_done) begin
         writing    <= 1'b0;
         head_entry <= head_entry + POINTER'(1);
       end else if (writing) begin
-        write_word <= write_word + 4'd1;
+        write_word    <= write_word + 4'd1;
+        write_address <= write_address + 9'd1;
       end
     end
   end
@@ -144,8 +148,16 @@ module dump_ctrl #(
   // Host reads
   // --------------------------------------------------------------------------
 
+  logic [5:0]  split_channel;
+  logic [3:0]  split_word;
+  logic        request_first;
+  logic        request_second;
+  logic        host_request;
+  logic [8:0]  host_address;
   logic [5:0]  host_channel;
   logic [3:0]  host_word;
+  logic        host_word_first;
+  logic        host_word_last;
   logic        host_busy;
   logic        copying;
   logic [3:0]  copy_word;
@@ -171,22 +183,46 @@ module dump_ctrl #(
   logic [9:0][31:0] buffer;
 
   // 10 c + i split by a multiply with 205 / 2048, exact below 1029
-  assign host_channel = 6'((17'(dump_addr) * 17'd205) >> 11);
-  assign host_word    = 4'(dump_addr - 9'(host_channel) * 9'd10);
+  assign split_channel = 6'((17'(host_address) * 17'd205) >> 11);
+  assign split_word    = 4'(host_address - 9'(split_channel) * 9'd10);
+
+  // The address is registered here and split in the next cycle, so a request
+  // is taken from its third cycle on, when the split belongs to it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_first   <= 1'b0;
+      request_second  <= 1'b0;
+      host_address    <= 9'd0;
+      host_channel    <= 6'd0;
+      host_word       <= 4'd0;
+      host_word_first <= 1'b0;
+      host_word_last  <= 1'b0;
+    end else begin
+      request_first   <= dump_req;
+      request_second  <= dump_req && request_first;
+      host_address    <= dump_addr;
+      host_channel    <= split_channel;
+      host_word       <= split_word;
+      host_word_first <= (split_word == 4'd0);
+      host_word_last  <= (split_word == 4'd9);
+    end
+  end
+
+  assign host_request = dump_req && request_second;
 
   assign buffer_filling = buffer_valid && (buffer_channel == host_channel) && copying;
   assign buffer_hit     = buffer_valid && (buffer_channel == host_channel) && (buffer_count > host_word);
-  assign serve_buffer   = dump_req && !host_busy && !dump_ack && (host_word != 4'd0) && buffer_hit;
+  assign serve_buffer   = host_request && !host_busy && !dump_ack && !host_word_first && buffer_hit;
 
   // A burst prefetches one word ahead, so word 0 of the next record is copied
   // before the host asks for it. The record counts as read at its word 9, and
   // only while no newer record of that channel has been written since the copy.
-  assign buffer_last    = serve_buffer && (host_word == 4'd9) && buffer_current;
+  assign buffer_last    = serve_buffer && host_word_last && buffer_current;
 
-  assign host_wants_memory = dump_req && !host_busy && !dump_ack && !serve_buffer && !buffer_filling;
+  assign host_wants_memory = host_request && !host_busy && !dump_ack && !serve_buffer && !buffer_filling;
   assign host_memory_busy  = copying || read_pending || read_arrived;
-  assign copy_start        = host_wants_memory && !writing && !host_memory_busy && (host_word == 4'd0);
-  assign single_start      = host_wants_memory && !writing && !host_memory_busy && (host_word != 4'd0);
+  assign copy_start        = host_wants_memory && !writing && !host_memory_busy && host_word_first;
+  assign single_start      = host_wants_memory && !writing && !host_memory_busy && !host_word_first;
   assign read_issue        = copying || single_start;
 
   // Read data goes straight into this register, beside the macro
@@ -222,7 +258,7 @@ module dump_ctrl #(
       if (copy_start) begin
         copying        <= 1'b1;
         copy_word      <= 4'd0;
-        copy_base      <= dump_addr;
+        copy_base      <= host_address;
         buffer_channel <= host_channel;
         buffer_valid   <= 1'b1;
         buffer_count   <= 4'd0;
@@ -323,9 +359,9 @@ module dump_ctrl #(
   always_comb begin
     dump_enable   = writing || read_issue;
     dump_write    = writing;
-    dump_mem_addr = head_base + {5'd0, write_word};
+    dump_mem_addr = write_address;
     if (!writing) begin
-      dump_mem_addr = copying ? (copy_base + {5'd0, copy_word}) : dump_addr;
+      dump_mem_addr = copying ? (copy_base + {5'd0, copy_word}) : host_address;
     end
   end
 

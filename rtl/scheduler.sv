@@ -68,6 +68,8 @@ module scheduler #(
 
   logic [15:0]            fe0_count_last;
   logic [15:0]            fe1_count_last;
+  logic [15:0]            fe0_count_step;
+  logic [15:0]            fe1_count_step;
   logic                   fe0_arrival;
   logic                   fe1_arrival;
   logic                   fe0_count_restart;
@@ -79,8 +81,9 @@ module scheduler #(
   logic                   order_pop;
   logic                   order_flush;
 
-  assign fe0_arrival       = (fe0_window_count == fe0_count_last + 16'd1);
-  assign fe1_arrival       = (fe1_window_count == fe1_count_last + 16'd1);
+  // The incremented count is registered, so an arrival is a plain compare
+  assign fe0_arrival       = (fe0_window_count == fe0_count_step);
+  assign fe1_arrival       = (fe1_window_count == fe1_count_step);
   assign fe0_count_restart = (fe0_window_count != fe0_count_last) && !fe0_arrival;
   assign fe1_count_restart = (fe1_window_count != fe1_count_last) && !fe1_arrival;
 
@@ -111,11 +114,15 @@ module scheduler #(
     if (!rst_n) begin
       fe0_count_last <= 16'd0;
       fe1_count_last <= 16'd0;
+      fe0_count_step <= 16'd1;
+      fe1_count_step <= 16'd1;
       order_fe       <= '0;
       order_count    <= 3'd0;
     end else begin
       fe0_count_last <= fe0_window_count;
       fe1_count_last <= fe1_window_count;
+      fe0_count_step <= fe0_window_count + 16'd1;
+      fe1_count_step <= fe1_window_count + 16'd1;
       order_fe       <= order_fe_next;
       order_count    <= order_count_next;
     end
@@ -175,6 +182,8 @@ module scheduler #(
   // --------------------------------------------------------------------------
 
   logic [CHANNELS-1:0]    candidate_mask;
+  logic [CHANNELS-1:0]    lower_mask;
+  logic [CHANNELS-1:0]    first_mask;
   logic [CHANNELS-1:0]    remaining_mask;
   logic                   candidate_any;
   logic [5:0]             candidate;
@@ -183,6 +192,8 @@ module scheduler #(
   logic [CREDIT_BITS-1:0] credits;
   logic                   cur_valid;
   logic [5:0]             cur_channel;
+  logic [CHANNELS-1:0]    next_select;
+  logic [CHANNELS-1:0]    cur_select;
   logic                   next_fe;
   logic                   next_half;
   logic                   next_last;
@@ -199,23 +210,30 @@ module scheduler #(
   assign candidate_mask = pass_mask & channel_enable & (pass_fe ? channel_fe : ~channel_fe);
   assign candidate_any  = |candidate_mask;
 
+  // Lowest candidate by a prefix OR in log2(CHANNELS) steps, because a
+  // ripple through 48 channels does not fit in the naming cycle
+  always_comb begin
+    lower_mask = {candidate_mask[CHANNELS-2:0], 1'b0};
+    for (int level = 0; level < $clog2(CHANNELS); level++) begin
+      lower_mask = lower_mask | (lower_mask << (1 << level));
+    end
+  end
+
+  assign first_mask     = candidate_mask & ~lower_mask;
+  assign remaining_mask = candidate_mask & lower_mask;
+
   always_comb begin
     candidate = 6'd0;
-    for (int c = CHANNELS - 1; c >= 0; c--) begin
-      if (candidate_mask[c]) begin
-        candidate = 6'(c);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (first_mask[c]) begin
+        candidate = candidate | 6'(c);
       end
     end
   end
 
-  always_comb begin
-    remaining_mask            = candidate_mask;
-    remaining_mask[candidate] = 1'b0;
-  end
-
   // Naming is decided in phase 1 for the slot that starts at the next phase 0
   assign name_slot  = (slot_phase == 3'd1) && pass_active && candidate_any &&
-                      (credits != '0) && !(cur_valid && cur_channel == candidate);
+                      (credits != '0) && !(|(first_mask & cur_select));
   assign pass_empty = (slot_phase == 3'd1) && pass_active && !candidate_any;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -233,6 +251,7 @@ module scheduler #(
       release_timer_fe <= 1'b0;
       next_valid       <= 1'b0;
       next_channel     <= 6'd0;
+      next_select      <= '0;
       next_window      <= 16'd0;
       next_fe          <= 1'b0;
       next_half        <= 1'b0;
@@ -264,11 +283,12 @@ module scheduler #(
       if (name_slot) begin
         next_valid           <= 1'b1;
         next_channel         <= candidate;
+        next_select          <= first_mask;
         next_window          <= pass_window;
         next_fe              <= pass_fe;
         next_half            <= pass_half;
         next_last            <= (remaining_mask == '0);
-        pass_mask[candidate] <= 1'b0;
+        pass_mask            <= pass_mask & ~first_mask;
         pass_named           <= 1'b1;
         visit_count          <= visit_count + 32'd1;
         if (remaining_mask == '0) begin
@@ -313,6 +333,7 @@ module scheduler #(
     if (!rst_n) begin
       cur_valid    <= 1'b0;
       cur_channel  <= 6'd0;
+      cur_select   <= '0;
       cur_fe       <= 1'b0;
       cur_half     <= 1'b0;
       cur_last     <= 1'b0;
@@ -324,6 +345,7 @@ module scheduler #(
       if (slot_phase == 3'd7) begin
         cur_valid   <= next_valid;
         cur_channel <= next_channel;
+        cur_select  <= next_valid ? next_select : '0;
         cur_fe      <= next_fe;
         cur_half    <= next_half;
         cur_last    <= next_last;

@@ -162,16 +162,25 @@ module state_access #(
 
   logic        writeback_w0;
   logic        writeback_w2;
-  logic        writeback_acc;
   logic        writeback;
   logic [8:0]  writeback_addr;
   logic [95:0] writeback_data;
   logic [95:0] writeback_mask;
 
-  assign writeback_w0  = (slot_phase == 3'd0) && slot_valid[1];
-  assign writeback_w2  = (slot_phase == 3'd1) && slot_valid[1];
-  assign writeback_acc = (slot_phase >= 3'd2) && (slot_phase <= 3'd6) && slot_valid[2];
-  assign writeback     = writeback_w0 || writeback_w2 || writeback_acc;
+  // Decoded one cycle ahead, from the slot records as they will stand
+  always_ff @(posedge clk or negedge pipe_rst_n) begin
+    if (!pipe_rst_n) begin
+      writeback_w0  <= 1'b0;
+      writeback_w2  <= 1'b0;
+      writeback     <= 1'b0;
+    end else begin
+      writeback_w0  <= (slot_phase == 3'd7) && slot_valid[0];
+      writeback_w2  <= (slot_phase == 3'd0) && slot_valid[1];
+      writeback     <= ((slot_phase == 3'd7) && slot_valid[0]) ||
+                       ((slot_phase == 3'd0) && slot_valid[1]) ||
+                       ((slot_phase >= 3'd1) && (slot_phase <= 3'd5) && slot_valid[2]);
+    end
+  end
 
   always_comb begin
     writeback_addr = {slot_channel[2], slot_phase + 3'd1};
