@@ -203,7 +203,12 @@ its pass has read its last samples, or at once when no channel is enabled for
 that front-end. A pass of n channels takes 8 n cycles plus any idle slots.
 
 A dump credit is taken when a visit is named and returned when the visit
-decides not to dump, or once its record has been written to the dump memory.
+decides not to dump, or when its record starts its ten writes to the dump
+memory. A visit named with that credit delivers its first dump words at least
+26 cycles later, when the record's entry has drained, so the 4 credits never
+cover more than 4 filled entries. Returning the credit at the end of the
+writes instead held it for at least 41 cycles, which stretched a pass with
+48 dumps to 581 cycles and overran the front-end 0 FIFO (run dump_all).
 The dump queue holds 4 records, and the scheduler waits in whole 8-cycle
 slots while no credit is free.
 
@@ -367,7 +372,9 @@ take 48 visits.
 
 A dumping visit produces 10 dump words, and the dump memory takes one word a
 cycle. If all 48 channels dump in one window, 480 writes meet 459.5 cycles and
-the scheduler waits on credits for about 20 cycles. Once both halves of a
+the scheduler waits on credits, so that visits follow the memory at 10 cycles
+each once the 4 credits are in use. The pass of such a window took 533 cycles
+in run dump_all, 74 more than the window. Once both halves of a
 window are full, each sample FIFO holds 16 more samples (7.2 core cycles a
 sample, about 115 cycles in all, less its pointer latency), which covers that
 delay, and the next window catches up.

@@ -117,6 +117,10 @@ module dump_ctrl #(
   assign head_record  = queue_words[head_entry];
   assign head_word    = head_record[32*write_word +: 32];
 
+  // The credit goes back when a record starts its ten writes. A visit named
+  // with it delivers its first words at least 26 cycles later, after the
+  // entry has drained, so one credit never covers two filled entries.
+
   // The host goes first between records
   assign write_start = !writing && queue_valid[head_entry] && !host_wants_memory && !host_memory_busy;
   assign record_done = writing && (write_word == 4'd9);
@@ -129,7 +133,7 @@ module dump_ctrl #(
       head_entry    <= '0;
       credit_return <= 1'b0;
     end else begin
-      credit_return <= record_done;
+      credit_return <= write_start;
       if (write_start) begin
         writing       <= 1'b1;
         write_word    <= 4'd0;
