@@ -713,3 +713,77 @@ macro output goes into a register placed beside it. The
 state read register drives the datapath on the far side of the correlator,
 so that wire is budgeted in the cycle after the read, where no step is
 longer than 4 ns.
+
+11 Size
+=======
+
+LANES sets the size of the datapath, and the channel count is
+min(6 LANES, 64). The first synthesis at LANES = 8 (run F6) gave 49,574 logic
+cells without buffers and ties, of them 8,567 flip-flops, against the 31,000
+of the plan. LANES stays at 8, because LANES = 6 or 7 would give 36 or 42
+channels, below the 48 that the workload must track, and the size is not
+padded or cut to meet the estimate. After the timing fixes of runs T1 to T3
+the count is 52,984 (8,742 flip-flops). The cells above the plan are storage
+that the design needs, as given in the following table.
+
+=============================== ============ ===============================================
+Store                           Flip-flops   Reason
+=============================== ============ ===============================================
+dump queue                      1,280        4 records of 320 bits (design review R2)
+read buffer                     320          one record for whole reads (review S2)
+snapshot queue                  about 360    4 entries of 96 bits with addresses (review S3)
+accumulator hold and post-epoch about 1,450  old values and restarted sums (section 4.3)
+sample windows                  1,024        two halves of 64 samples per front-end
+=============================== ============ ===============================================
+
+12 Floorplan and clocking
+=========================
+
+12.1 Outline
+------------
+
+The core is square and sized from the synthesized cell area and the macro
+area at 53% starting utilization. Run T3 gave 847,708 um2 of cells and
+850,550 um2 of memories, so the core side is
+sqrt((847,708 + 850,550) / 0.53) = 1,790 um, rounded up to whole rows
+(1,791.8 x 1,791.7 um). The ring on each side is the seal ring offset (70 um),
+the bond pad (70 um), the pad cell (180 um) and a clearance of 35 um, 355 um
+in all, so the die is about 2,502 x 2,502 um (6.26 mm2). The outline is fixed
+at RTL freeze, which has not been declared yet.
+
+A side of the pad ring offers 2,502 - 2 x (140 + 180) = 1,862 um between the
+corner cells, and its 15 pads of 80 um take 1,200 um, so every supply pad can
+keep an I/O filler on both sides.
+
+12.2 Memories and regions
+-------------------------
+
+Data flows from left to right. The sample capture sits at the lower left
+beside the front-end pads. The four code memories form a 2 x 2 block at the
+upper left with a pin channel of 80 um under each row, and both channels open
+toward the correlator. The three state memories form a column at the right
+core edge, u_state0 and u_state1 facing one shared channel of 100 um and
+u_state2 its own. The dump memory sits at the lower right beside the SPI pads.
+Every memory is flush with the core edge in R0 or MX, with a hard halo of
+20 um and at least 40 um between memories. Each pin channel holds a placement
+region for its memory's read registers and input drivers, and only gaps
+without pins get soft blockages. The correlator, adder trees and accumulators
+are guided into the area between the code block and the state column.
+
+12.3 Clocking and power
+-----------------------
+
+The clock pad sits at the lower left, so the tree runs from that corner to the
+centre of the flop mass and then branches to the memories and flops. The
+budget is 0.3 ns for the pad, 1.3 ns for the trunk, 1.0 ns for the tree and
+0.3 ns for the gates, 2.9 ns of the 3.5 ns allowed, and memory clock pins are
+balanced with the flops (lead 0 to 0.2 ns) to keep the skew under 0.6 ns.
+Memory input hold (about 1 ns at the slow corner) is fixed with delay cells.
+
+The core ring is on TopMetal1 and TopMetal2, fed from the 9 VDD and 9 VSS
+pads. Standard cells have Metal1 rails with TopMetal1 and TopMetal2 straps.
+Metal5 stripes cross each memory's Metal4 supply pins (VDD, VDDARRAY, VSS) and
+join TopMetal1. Metal5 straps over the standard cells could not be connected
+to their rails (PDN-0179 in run F6), so Metal5 is used over the memories only.
+Static IR drop is held to 3% (36 mV) per rail with the pads as the only
+sources. Clock tree, IR drop and TopMetal2 spacing have not been measured yet.
