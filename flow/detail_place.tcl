@@ -39,6 +39,29 @@ repair_timing -setup -skip_buffering -skip_gate_cloning -skip_pin_swap -repair_t
 detailed_placement -max_displacement {800 400}
 check_placement -verbose
 
+# Every endpoint constrained, every register clocked, no loop and no bad
+# generated clock. Scan data and enable pins stay open until the chains are
+# stitched after placement, so only they may show as unconstrained here.
+with_output_to_variable setup_report {
+  check_setup -verbose -no_clock -unconstrained_endpoints -loops -generated_clocks
+}
+set setup_faults {}
+foreach line [split $setup_report "\n"] {
+  if {[string trim $line] eq "" || [regexp {unconstrained endpoints\.$} $line]} {
+    continue
+  }
+  if {[regexp {^\s+\S+/SC[DE]$} $line]} {
+    continue
+  }
+  lappend setup_faults $line
+}
+if {[llength $setup_faults]} {
+  puts [join $setup_faults "\n"]
+  error "detail_place: check_setup found [llength $setup_faults] faults"
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 write_stage 9_detail_place
 
 # ----------------------------------------------------------------------------
