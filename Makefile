@@ -20,7 +20,8 @@ SYNTH_DB = $(ORFS_OUT)/1_synth.odb
 
 .PHONY: all synth floorplan pads macros scan pdn global_place repair_timing \
         detail_place place picture clean ci model-test xcheck check-floorplan \
-        signoff-function signoff-early
+        signoff-function signoff-early scan_chains cts global_route detail_route \
+        final route gds routed_picture views tm2-spacing clock-report signoff-full
 
 all: place
 
@@ -59,6 +60,11 @@ $(eval $(call stage,6_pdn,$(BUILD_DIR)/5_scan.odb,pdn))
 $(eval $(call stage,7_global_place,$(BUILD_DIR)/6_pdn.odb,global_place))
 $(eval $(call stage,8_repair_timing,$(BUILD_DIR)/7_global_place.odb,repair_timing))
 $(eval $(call stage,9_detail_place,$(BUILD_DIR)/8_repair_timing.odb,detail_place))
+$(eval $(call stage,10_scan_chains,$(BUILD_DIR)/9_detail_place.odb,scan_chains))
+$(eval $(call stage,11_cts,$(BUILD_DIR)/10_scan_chains.odb,cts))
+$(eval $(call stage,12_global_route,$(BUILD_DIR)/11_cts.odb,global_route))
+$(eval $(call stage,13_detail_route,$(BUILD_DIR)/12_global_route.odb,detail_route))
+$(eval $(call stage,14_final,$(BUILD_DIR)/13_detail_route.odb,final))
 
 floorplan:     $(BUILD_DIR)/2_floorplan.odb
 pads:          $(BUILD_DIR)/3_pads.odb
@@ -69,6 +75,78 @@ global_place:  $(BUILD_DIR)/7_global_place.odb
 repair_timing: $(BUILD_DIR)/8_repair_timing.odb
 detail_place:  $(BUILD_DIR)/9_detail_place.odb
 place:         detail_place picture
+scan_chains:   $(BUILD_DIR)/10_scan_chains.odb
+cts:           $(BUILD_DIR)/11_cts.odb
+global_route:  $(BUILD_DIR)/12_global_route.odb
+detail_route:  $(BUILD_DIR)/13_detail_route.odb
+final:         $(BUILD_DIR)/14_final.odb
+route:         final
+
+# ----------------------------------------------------------------------------
+# GDS, seal ring and fill
+# ----------------------------------------------------------------------------
+
+KLAYOUT_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+FINAL_GDS = $(BUILD_DIR)/$(DESIGN_NAME).gds
+
+gds: $(FINAL_GDS)
+
+$(BUILD_DIR)/14_final.gds: $(BUILD_DIR)/14_final.odb flow/gds.py
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -r flow/gds.py > $(BUILD_DIR)/logs/14_gds.log 2>&1 || (tail -5 $(BUILD_DIR)/logs/14_gds.log; exit 1)
+	test -f $@
+
+# The kit's seal ring, its fill of Metal1 to TopMetal2, and an own tiled fill
+# of Activ and GatPoly, whose kit script does not end on a die this size
+$(FINAL_GDS): $(BUILD_DIR)/14_final.gds flow/fill.py
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz \
+	  -r $(KLAYOUT_KIT)/tech/scripts/sealring.py \
+	  -rd width=$$(awk '/^DIEAREA/ {print $$7 / 1000}' $(BUILD_DIR)/14_final.def) \
+	  -rd height=$$(awk '/^DIEAREA/ {print $$8 / 1000}' $(BUILD_DIR)/14_final.def) \
+	  -rd input=$< -rd output=$(BUILD_DIR)/15_sealring.gds > $(BUILD_DIR)/logs/15_sealring.log 2>&1
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz \
+	  -r $(KLAYOUT_KIT)/tech/scripts/filler.py -rd no_activ \
+	  -rd output_file=$(BUILD_DIR)/16_metal_fill.gds $(BUILD_DIR)/15_sealring.gds > $(BUILD_DIR)/logs/16_metal_fill.log 2>&1
+	klayout -zz -r flow/fill.py -rd input=$(BUILD_DIR)/16_metal_fill.gds -rd output=$@ \
+	  > $(BUILD_DIR)/logs/17_active_fill.log 2>&1
+	test -f $@
+
+# TM2.bR, which the kit's deck runs only among its recommended rules
+tm2-spacing: $(FINAL_GDS)
+	klayout -b -r flow/tm2_spacing.drc -rd input=$< -rd report=$(BUILD_DIR)/reports/tm2_spacing.lyrdb \
+	  > $(BUILD_DIR)/logs/tm2_spacing.log 2>&1
+	! grep -q "<item>" $(BUILD_DIR)/reports/tm2_spacing.lyrdb
+
+routed_picture: $(BUILD_DIR)/layout_routed.png
+
+$(BUILD_DIR)/layout_routed.png: $(FINAL_GDS) flow/routed_picture.py
+	klayout -zz -r flow/routed_picture.py -rd input=$< -rd output=$@ > $(BUILD_DIR)/logs/routed_picture.log 2>&1
+	test -f $@
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+VIEWS = $(BUILD_DIR)/views
+
+views: $(FINAL_GDS) $(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).v \
+       $(foreach corner,slow fast,$(VIEWS)/$(DESIGN_NAME)_$(corner).lib $(VIEWS)/$(DESIGN_NAME)_$(corner).spef) \
+       $(foreach mode,func shift,$(VIEWS)/$(DESIGN_NAME)_$(mode).sdc)
+	cp $(FINAL_GDS) $(VIEWS)/
+
+$(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).v: $(BUILD_DIR)/14_final.odb flow/views.tcl
+	mkdir -p $(VIEWS)
+	VIEW=abstract $(OPENROAD) flow/views.tcl > $(BUILD_DIR)/logs/views_abstract.log 2>&1
+
+# Each corner in a session of its own, or the fast view takes the slow
+# corner's clock-to-output
+$(VIEWS)/$(DESIGN_NAME)_%.lib $(VIEWS)/$(DESIGN_NAME)_%.spef: $(BUILD_DIR)/14_final.odb flow/views.tcl
+	mkdir -p $(VIEWS)
+	VIEW=timing VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(BUILD_DIR)/logs/views_$*.log 2>&1
+
+$(VIEWS)/$(DESIGN_NAME)_%.sdc: $(BUILD_DIR)/14_final.odb flow/views.tcl constraints/%.sdc
+	mkdir -p $(VIEWS)
+	VIEW=constraints VIEW_MODE=$* $(OPENROAD) flow/views.tcl > $(BUILD_DIR)/logs/views_$*_sdc.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Layout picture
@@ -100,6 +178,14 @@ check-floorplan: $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/9_detail_place.odb
 	  $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee -a $(BUILD_DIR)/logs/check_floorplan.log | grep -E '^(pass|fail)|FLOORPLAN'
 	grep -c "FLOORPLAN PASS" $(BUILD_DIR)/logs/check_floorplan.log | grep -qx 2
 
+# Insertion, skew, memory lead and hold-buffer share of a stage, at both
+# corners, against the specification's clock tree targets
+CLOCK_STAGE ?= 14_final
+
+clock-report: $(BUILD_DIR)/$(CLOCK_STAGE).odb flow/clock_report.tcl
+	CLOCK_STAGE=$(CLOCK_STAGE) $(OPENROAD) flow/clock_report.tcl > $(BUILD_DIR)/logs/$(CLOCK_STAGE).clock.log 2>&1; \
+	  status=$$?; cat $(BUILD_DIR)/reports/$(CLOCK_STAGE).clock.txt; grep "clock_report:" $(BUILD_DIR)/logs/$(CLOCK_STAGE).clock.log; exit $$status
+
 SIGNOFF_CHECKS ?= lock,design,bench
 
 signoff-function:
@@ -107,6 +193,9 @@ signoff-function:
 
 signoff-early: $(BUILD_DIR)/9_detail_place.odb
 	signoff run signoff/kinneret_chip.toml --early $(BUILD_DIR)/9_detail_place.odb -j $(NUM_CORES)
+
+signoff-full: $(FINAL_GDS)
+	signoff run signoff/kinneret_chip.toml -j $(NUM_CORES) -D build=$(BUILD_DIR) --out $(BUILD_DIR)/signoff_full
 
 # The test command of the README, run by .ci/run
 ci: model-test xcheck signoff-function place check-floorplan signoff-early

@@ -136,3 +136,22 @@ set_max_delay $core_period -ignore_clock_latency -to $reset_sync_pins
 
 # Removal has no meaning where the synchronizer releases the reset
 set_false_path -hold -to $reset_sync_pins
+
+# ----------------------------------------------------------------------------
+# Scan enable and lockups between domains
+# ----------------------------------------------------------------------------
+
+# scan_en is left free here, so that shift paths get hold repair. It is
+# static in operation, and shift mode times it and every chain step between
+# clock domains (through a lockup latch) on the one tester clock. Here those
+# paths cross between unrelated clocks, so one core period bounds them.
+set domain_lockups [get_pins -quiet {scan_domain_lockup_*/Q}]
+set foreign_clocks [get_clocks {fe0_clk fe1_clk spi_sclk}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_en] -to $foreign_clocks
+
+# Hold between unrelated clocks has no meaning for these paths
+set_false_path -hold -from [get_ports scan_en] -to $foreign_clocks
+if {[llength $domain_lockups]} {
+  set_max_delay $core_period -ignore_clock_latency -through $domain_lockups
+  set_false_path -hold -through $domain_lockups
+}

@@ -83,3 +83,44 @@ proc um {dbu} {
 proc dbu {um} {
   return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
+
+# Diodes left unplaced by a failed legalization inside repair_antennas
+proc remove_unplaced_diodes {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp" && ![$inst isPlaced]} {
+      odb::dbInst_destroy $inst
+      incr count
+    }
+  }
+  puts "remove_unplaced_diodes: $count diodes removed"
+}
+
+# Supply rules of the pad ring and the core, for every stage that adds
+# cells. The supply nets are dont_touch from placement on, and global_connect
+# silently skips such a net, which left 277,401 filler cells and the late
+# cells off the supplies. They are released for the connection only.
+proc connect_supplies {} {
+  set block [ord::get_db_block]
+  set supplies {}
+  foreach name {VDD VSS IOVDD IOVSS} {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend supplies $net
+    }
+  }
+  add_global_connection -net VDD   -pin_pattern {^VDD$}        -power
+  add_global_connection -net VSS   -pin_pattern {^VSS$}        -ground
+  add_global_connection -net VDD   -pin_pattern {^VDD!$}
+  add_global_connection -net VDD   -pin_pattern {^VDDARRAY!$}
+  add_global_connection -net VSS   -pin_pattern {^VSS!$}
+  add_global_connection -net VDD   -pin_pattern {^vdd$}
+  add_global_connection -net VSS   -pin_pattern {^vss$}
+  add_global_connection -net IOVDD -pin_pattern {^iovdd$}      -power
+  add_global_connection -net IOVSS -pin_pattern {^iovss$}      -ground
+  global_connect
+  foreach net $supplies {
+    $net setDoNotTouch 1
+  }
+}

@@ -5,6 +5,9 @@
 include = "signoff/kinneret_chip.limits.toml"
 design  = "design.json"
 
+# Every tool's time-out times three, for a die of 2.5 mm
+patience = 3
+
 # Corners, with the pad Liberty beside the cells
 [[corner]]
 name      = "slow_1p08V_125C"
@@ -34,10 +37,42 @@ sdc  = ["constraints/func.sdc"]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
+# Build folder of the flow, given as -D build=FOLDER for another one
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb   = "build/flow/6_final.odb"
-gds   = "build/flow/6_final.gds"
+synth = "$build/1_synth.v"
+odb   = "$build/14_final.odb"
+gds   = "$build/kinneret_chip.gds"
+
+# Scan chains are stitched after placement into the RTL's scan ports
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched by placement after synthesis, and they rewire the scan outputs that the RTL ties low"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_branch_lockup_*", "scan_domain_lockup_*"]
+reason = "lockup latches where a scan chain passes between clock domains or clock-gate branches, transparent while the launching clock is low"
+
+# Output pads drive the 10 pF board load
+[[timing.macro_pin]]
+name   = ["u_pad_spi_miso.u_cell/pad", "u_pad_irq.u_cell/pad", "u_pad_err.u_cell/pad",
+          "u_pad_tm_out.u_cell/pad", "u_pad_scan_out0.u_cell/pad", "u_pad_scan_out1.u_cell/pad",
+          "u_pad_scan_out2.u_cell/pad", "u_pad_scan_out3.u_cell/pad"]
+reason = "the 10 pF board load lies inside the delay tables of sg13g2_IOPadOut30mA (to 15 pF), though above its Liberty max_capacitance"
+
+# Feed points where the core ring's TopMetal2 stubs meet the pad ring's
+# supply rails, nearest the VDD and VSS pads. The top and bottom sides have
+# no stub, so their pads feed the ring through the pad ring's rails.
+[power]
+sources.VDD = [["TopMetal2", 300.00, 420.00], ["TopMetal2", 300.00, 1139.99], ["TopMetal2", 300.00, 2032.99],
+               ["TopMetal2", 2194.00, 362.00], ["TopMetal2", 2194.00, 1226.99], ["TopMetal2", 2194.00, 2092.99]]
+sources.VSS = [["TopMetal2", 310.00, 366.65], ["TopMetal2", 310.00, 1571.65], ["TopMetal2", 310.00, 2059.66],
+               ["TopMetal2", 2184.00, 388.65], ["TopMetal2", 2184.00, 1253.65], ["TopMetal2", 2184.00, 2119.66]]
 
 # Own checks, each shown to fail on a planted fault
 [[fault]]
@@ -49,3 +84,45 @@ says    = "XCHECK FAIL"
 patch   = "tests/faults/floorplan_narrow_channel.patch"
 command = "make check-floorplan NUM_CORES=8"
 says    = "FLOORPLAN FAIL"
+
+# Clock-domain crossings, functional mode
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_fe0_capture.overrun_toggle_q", "u_core.u_fe0_fifo.read_gray_q", "u_core.u_fe0_fifo.write_binary_q[4]",
+          "u_core.u_fe0_fifo.write_gray_q", "u_core.u_fe1_capture.overrun_toggle_q", "u_core.u_fe1_fifo.read_gray_q",
+          "u_core.u_fe1_fifo.write_binary_q[4]", "u_core.u_fe1_fifo.write_gray_q", "u_core.u_host_bridge.spi_response_toggle",
+          "u_core.u_spi_slave.request_toggle", "tm_in"]
+reason = "Gray FIFO pointers (the binary top bit equals the Gray one), overrun and handshake toggles, and the asynchronous time-mark input, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_fe0_fifo.storage_q", "u_core.u_fe1_fifo.storage_q"]
+reason = "FIFO words are read only once the synchronized write pointer has passed them"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_spi_slave.request_address", "u_core.u_spi_slave.request_write", "u_core.u_spi_slave.request_data"]
+reason = "request words stay unchanged from the request toggle until the acknowledge returns, and the core takes them after the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_host_bridge.spi_response_data"]
+reason = "read data is held from before the response toggle until the next request, and the SPI side shifts it out after the synchronized toggle"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core.u_test_ctrl.fe0_release_q", "u_core.u_test_ctrl.fe1_release_q"]
+reason = "soft reset of a front-end domain, asserted asynchronously and released by that domain's reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_core.u_spi_slave.*"]
+modes  = ["func"]
+reason = "the SPI side is reset asynchronously while rst_n is low or spi_csn is high, and released while SCLK is stopped, so its release is timed as recovery against SCLK"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "the pad reset is asserted asynchronously and released through a reset synchronizer in each domain"

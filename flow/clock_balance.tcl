@@ -1,0 +1,140 @@
+# ============================================================================
+# clock_balance.tcl  Branch moves that even out the clock arrivals
+# ============================================================================
+
+# The tree builder gives the clock gates a shallow tree of their own, so
+# their registers arrive early, and its H-tree reaches the memory channels
+# at the right edge late. A branch whose registers miss the median arrival
+# by more than the tolerance gets its input moved to a tree net that
+# arrives earlier or later by that amount, near the branch and with room
+# under the fanout limit of 8.
+
+proc clock_arrival_at {pin corner} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $times clk $corner]} {
+    return ""
+  }
+  return [sta::time_sta_ui [dict get $times clk $corner]]
+}
+
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# The gate or pad above a tree net, through the tree's buffers, so that no
+# move takes a branch past its clock gate
+proc tree_source {net} {
+  set driver [clock_driver $net]
+  while {$driver ne "NULL" && [string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+    set driver [clock_driver $net]
+  }
+  return [$net getName]
+}
+
+proc sta_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc balance_clock_branches {clock corner {tolerance 0.12}} {
+  set block [ord::get_db_block]
+  sta::worst_slack_cmd max
+
+  # Register arrivals, grouped by the cell that drives their clock net
+  set arrivals {}
+  array set branch_times {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set time [clock_arrival_at $pin $corner]
+    if {$time eq ""} continue
+    lappend arrivals $time
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set net  [[$inst findITerm [sta::get_name [$pin port]]] getNet]
+
+    # Registers behind a clock gate move with their gate, the others with
+    # their leaf buffer
+    set source [$block findNet [tree_source $net]]
+    set driver [clock_driver $source]
+    if {$driver ne "NULL" && [string match sg13g2_slgcp* [[[$driver getInst] getMaster] getName]]} {
+      lappend branch_times([[$driver getInst] getName]) $time
+      continue
+    }
+    set driver [clock_driver $net]
+    if {$driver eq "NULL"} continue
+    lappend branch_times([[$driver getInst] getName]) $time
+  }
+  set arrivals [lsort -real $arrivals]
+  set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+  puts [format "clock_balance: %d registers, %.3f to %.3f ns, median %.3f ns" \
+    [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $target]
+
+  # Tree nets that can take one more load, with the arrival at their driver
+  set taps {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
+    set driver [clock_driver $net]
+    if {$driver eq "NULL" || [llength [$net getITerms]] > 8} continue
+    if {![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} continue
+    set time [clock_arrival_at [sta_pin $driver] $corner]
+    if {$time eq ""} continue
+    set box [[$driver getInst] getBBox]
+    lappend taps [list $net $time [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+      [tree_source $net] [[$driver getInst] getName]]
+  }
+
+  # Branches off the median by more than the tolerance
+  set moved 0
+  foreach name [array names branch_times] {
+    set times [lsort -real $branch_times($name)]
+    set middle [expr {([lindex $times 0] + [lindex $times end]) / 2}]
+    set error [expr {$middle - $target}]
+    if {abs($error) <= $tolerance} continue
+
+    # Leaf buffers only move earlier, since a later tap of the same tree is
+    # no more than a leaf away
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_slgcp* $master]} {
+      set input [$inst findITerm CLK]
+    } elseif {[string match sg13g2_buf* $master] && $error > 0} {
+      set input [$inst findITerm A]
+    } else {
+      continue
+    }
+    set input_time [clock_arrival_at [sta_pin $input] $corner]
+    if {$input_time eq ""} continue
+    set source [tree_source [$input getNet]]
+    set wanted [expr {$input_time - $error}]
+
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_cost 0
+    foreach tap $taps {
+      lassign $tap net time tap_x tap_y tap_source tap_driver
+      if {$net eq [$input getNet] || $tap_source ne $source || $tap_driver eq $name} continue
+      # 0.1 ns of arrival counts as much as 200 um of wire
+      set cost [expr {abs($time - $wanted) / 0.1 + (abs($tap_x - $x) + abs($tap_y - $y)) / [dbu 200.0]}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best $tap
+        set best_cost $cost
+      }
+    }
+    if {$best eq ""} continue
+    lassign $best net time
+    $input disconnect
+    $input connect $net
+    if {[llength [$net getITerms]] > 8} {
+      set taps [lsearch -all -inline -not -index 0 $taps $net]
+    }
+    incr moved
+    puts [format "clock_balance: %s %+.3f ns, input %.3f to %.3f ns on %s" $name $error $input_time $time [$net getName]]
+  }
+  puts "clock_balance: $moved branches moved"
+  return $moved
+}

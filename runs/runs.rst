@@ -1,0 +1,28 @@
+.. ============================================================================
+.. runs.rst  Table of the back-end runs
+.. ============================================================================
+
+==========
+Run table
+==========
+
+Each run of the back end that decided something is listed below with its
+record. Setup figures are at the slow corner and hold at the fast one.
+Figures before detailed routing use placement or global-route parasitics.
+Area is the standard-cell area without fill. R1's timing is sign-off's
+(extracted, func mode), and its DRC count is the router's, since the kit
+deck had not ended. Every run used NUM_CORES=8 in
+build/pnr, on commit 4dc1557 with the back-end stages not yet committed and
+the netlist of run T2.
+
+==== ============== ========= ========= ========= ======== ====== =========== ===================================
+Run  Stage reached  WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC    Area (um2)  Record
+==== ============== ========= ========= ========= ======== ====== =========== ===================================
+S1   scan chains    n/a       n/a       n/a       n/a      n/a    n/a         04_scan_and_clock_tree.rst
+C1   clock tree     -5.292    -1701     -0.075    n/a      n/a    n/a         04_scan_and_clock_tree.rst
+C2   clock tree     -0.632    -6.92     +0.073    n/a      n/a    1,171,466   04_scan_and_clock_tree.rst
+G1   global route   -1.808    -203.9    -0.338    0        n/a    n/a         05_routing.rst
+C3   clock tree     -0.068    -0.36     +0.100    n/a      n/a    1,161,929   04_scan_and_clock_tree.rst
+G2   global route   -0.690    -3.78     +0.016    0        n/a    n/a         05_routing.rst
+R1   GDS, sign-off  -2.660    -334.5    +0.415    0        0      n/a         05_routing.rst
+==== ============== ========= ========= ========= ======== ====== =========== ===================================
