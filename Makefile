@@ -21,7 +21,7 @@ SYNTH_DB = $(ORFS_OUT)/1_synth.odb
 .PHONY: all synth floorplan pads macros scan pdn global_place repair_timing \
         detail_place place picture clean ci model-test xcheck check-floorplan \
         signoff-function signoff-early scan_chains cts global_route detail_route \
-        final route gds routed_picture views tm2-spacing clock-report signoff-full
+        final route gds routed_picture views tm2-spacing clock-report signoff-full signoff
 
 all: place
 
@@ -196,6 +196,10 @@ signoff-early: $(BUILD_DIR)/9_detail_place.odb
 
 signoff-full: $(FINAL_GDS)
 	signoff run signoff/kinneret_chip.toml -j $(NUM_CORES) -D build=$(BUILD_DIR) --out $(BUILD_DIR)/signoff_full
+
+# Every level from a clean checkout to GDS, the sign-off command and the
+# project's own checks
+signoff: signoff-full xcheck check-floorplan tm2-spacing
 
 # The test command of the README, run by .ci/run
 ci: model-test xcheck signoff-function place check-floorplan signoff-early

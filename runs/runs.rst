@@ -6,6 +6,28 @@
 Run table
 ==========
 
+The placement runs that fixed the floorplan, synthesis settings and RTL
+paths, and the testbench runs that changed the RTL, are listed in the
+following table. The F runs used NUM_CORES=8 in build/flow, and the T runs
+NUM_CORES=4 in their own build folder. Figures use placement parasitics and
+ideal clocks.
+
+==== ============== ========= ========= ========= ======== ====== =========== ===================================
+Run  Stage reached  WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC    Area (um2)  Record
+==== ============== ========= ========= ========= ======== ====== =========== ===================================
+F1   placement      -8.99     -3114     n/a       n/a      n/a    n/a         01_placement_flow.rst
+F2   placement      -6.97     -7212     n/a       n/a      n/a    n/a         01_placement_flow.rst
+F3   placement      -2.03     -171      n/a       n/a      n/a    n/a         01_placement_flow.rst
+F4   placement      -1.08     -166      n/a       n/a      n/a    n/a         01_placement_flow.rst
+F5   placement      -0.80     -143      n/a       n/a      n/a    n/a         01_placement_flow.rst
+F6   placement      -0.499    -13.9     -0.080    n/a      n/a    989,786     01_placement_flow.rst
+T1   placement      -0.129    -0.171    -0.067    n/a      n/a    990,662     02_placement_timing.rst
+T2   placement      -0.042    -0.142    +0.003    n/a      n/a    1,012,731   02_placement_timing.rst
+T3   placement      +0.005    0.000     -0.034    n/a      n/a    1,028,306   02_placement_timing.rst
+B1   testbench      n/a       n/a       n/a       n/a      n/a    n/a         03_dump_credit.rst
+B2   testbench      n/a       n/a       n/a       n/a      n/a    n/a         03_dump_credit.rst
+==== ============== ========= ========= ========= ======== ====== =========== ===================================
+
 Each run of the back end that decided something is listed below with its
 record. Setup figures are at the slow corner and hold at the fast one.
 Figures before detailed routing use placement or global-route parasitics.
