@@ -186,7 +186,7 @@ clock-report: $(BUILD_DIR)/$(CLOCK_STAGE).odb flow/clock_report.tcl
 	CLOCK_STAGE=$(CLOCK_STAGE) $(OPENROAD) flow/clock_report.tcl > $(BUILD_DIR)/logs/$(CLOCK_STAGE).clock.log 2>&1; \
 	  status=$$?; cat $(BUILD_DIR)/reports/$(CLOCK_STAGE).clock.txt; grep "clock_report:" $(BUILD_DIR)/logs/$(CLOCK_STAGE).clock.log; exit $$status
 
-SIGNOFF_CHECKS ?= lock,design,bench
+SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 signoff-function:
 	signoff run signoff/kinneret_chip.toml --only $(SIGNOFF_CHECKS) -j $(NUM_CORES) --out build/signoff/function

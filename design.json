@@ -78,7 +78,8 @@
       "+test=chip_reset",
       "+test=soft_reset",
       "+test=overrun",
-      "+test=time_mark"
+      "+test=time_mark",
+      "+test=scheduler"
     ]
   },
   "spec": "doc/spec.rst",

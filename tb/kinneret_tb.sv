@@ -144,7 +144,7 @@ module kinneret_tb;
 
   always @(negedge clk) begin
     if (check_on) begin
-      if (scan_out !== 4'h0)
+      if (!test_mode && scan_out !== 4'h0)
         fail($sformatf("scan_out %h with test_mode and scan_en low", scan_out));
       if (!err_allowed && err !== 1'b0) begin
         if (err_cycles == 0) err_flag = 1'b1;
@@ -191,10 +191,13 @@ module kinneret_tb;
   // ==========================================================================
   // Clocks and resets
   // ==========================================================================
+  bit clk_stop = 1'b0;
+
+  // A stopped clock is held low
   task automatic core_clock();
     forever begin
       #(clk_period / 2.0);
-      clk = ~clk;
+      if (clk || !clk_stop) clk = ~clk;
     end
   endtask
 
@@ -223,6 +226,8 @@ module kinneret_tb;
   int         fe_case_n  [2];
   realtime    fe_edge_time [2];
   bit         fe_active  [2];
+  // Case streams and FE_SELECT bits exchanged between the front-ends
+  bit         fe_swap = 1'b0;
   // The front-end reset is released on fe*_clk, which the RTL does on the second edge, so the bench
   // gives two edges before sample 0 whenever a front-end starts from a stopped clock.
   int         fe_lead = 2;
@@ -247,7 +252,7 @@ module kinneret_tb;
       end
       while (fe_run[f]) begin
         if (fe_mode[f] == FE_CASE)
-          sample = (fe_count[f] < fe_case_n[f]) ? ((f == 0) ? fe0_mem[fe_count[f]] : fe1_mem[fe_count[f]]) : 4'h0;
+          sample = (fe_count[f] < fe_case_n[f]) ? (((f == 0) != fe_swap) ? fe0_mem[fe_count[f]] : fe1_mem[fe_count[f]]) : 4'h0;
         else if (fe_mode[f] == FE_RANDOM)
           sample = 4'($urandom);
         else
@@ -448,8 +453,8 @@ module kinneret_tb;
     if (!file_exists({dir, "records.hex"})) fail({"missing ", dir, "records.hex"});
     $readmemh({dir, "info.hex"}, info);
     n_setup      = int'(info[0]);
-    fe_case_n[0] = int'(info[1]);
-    fe_case_n[1] = int'(info[2]);
+    fe_case_n[0] = int'(info[fe_swap ? 2 : 1]);
+    fe_case_n[1] = int'(info[fe_swap ? 1 : 2]);
     n_rec        = int'(info[3]);
     n_snap       = int'(info[4]);
     n_enabled    = int'(info[5]);
@@ -457,8 +462,11 @@ module kinneret_tb;
     if (fe_case_n[0] > FE_MAX || fe_case_n[1] > FE_MAX)   fail($sformatf("case %s: sample count too large", name));
     if (n_rec * 11 > REC_MAX || n_snap * 4 > SNAP_MAX)    fail($sformatf("case %s: record count too large", name));
     $readmemh({dir, "setup.hex"}, setup_mem, 0, n_setup - 1);
-    if (fe_case_n[0] > 0) $readmemh({dir, "fe0.hex"}, fe0_mem, 0, fe_case_n[0] - 1);
-    if (fe_case_n[1] > 0) $readmemh({dir, "fe1.hex"}, fe1_mem, 0, fe_case_n[1] - 1);
+    if (int'(info[1]) > 0) $readmemh({dir, "fe0.hex"}, fe0_mem, 0, int'(info[1]) - 1);
+    if (int'(info[2]) > 0) $readmemh({dir, "fe1.hex"}, fe1_mem, 0, int'(info[2]) - 1);
+    if (fe_swap)
+      for (int e = 0; e < n_setup; e++)
+        if (setup_mem[e][47:32] >= A_CONFIG && setup_mem[e][47:32] < A_CONFIG + CHANNELS) setup_mem[e][1] = ~setup_mem[e][1];
     if (n_rec > 0) $readmemh({dir, "records.hex"}, rec_mem, 0, 11 * n_rec - 1);
     if (n_snap > 0) begin
       if (!file_exists({dir, "snapshots.hex"})) fail({"missing ", dir, "snapshots.hex"});
@@ -1066,9 +1074,38 @@ module kinneret_tb;
     snap_step = snap_step + 1;
   endtask
 
+  // Record words 1 to 7 read while a round of dumps is written. A burst stops at
+  // word 7, because its prefetch of word 9 from the read buffer would clear DUMP_PENDING.
+  int hammer_fe   = -1;
+  int hammer_from [$];
+  int hammer_step = 0;
+
+  task automatic hammer_hook(output bit did);
+    int c, r0, r1;
+    did = 1'b0;
+    if (hammer_fe < 0 || !fe_run[hammer_fe]) return;
+    foreach (hammer_from[i]) if (fe_count[hammer_fe] >= hammer_from[i] && fe_count[hammer_fe] <= hammer_from[i] + 110) did = 1'b1;
+    if (!did) return;
+    c = (7 * hammer_step + 3) % CHANNELS;
+    if (rec_count[c] < 2) fail($sformatf("channel %0d has %0d records, two expected", c, rec_count[c]));
+    r0 = rec_of[c][0];
+    r1 = rec_of[c][1];
+    if (hammer_step % 3 == 2) spi_read(A_DUMP + 16'(10 * c + 1 + hammer_step % 7), 1);
+    else                      spi_read(A_DUMP + 16'(10 * c + 1), 7);
+    for (int i = 0; i < (hammer_step % 3 == 2 ? 1 : 7); i++) begin
+      int word;
+      word = (hammer_step % 3 == 2) ? 1 + hammer_step % 7 : 1 + i;
+      if (rbuf[i] !== rec_mem[11 * r0 + 1 + word] && rbuf[i] !== rec_mem[11 * r1 + 1 + word])
+        fail($sformatf("channel %0d record word %0d read %h during dumps, neither dump %h nor %h", c, word, rbuf[i],
+                       rec_mem[11 * r0 + 1 + word], rec_mem[11 * r1 + 1 + word]));
+    end
+    hammer_step = hammer_step + 1;
+  endtask
+
   task automatic hooks(output bit did);
     did = 1'b0;
-    if (meas_on) measure_hook(did);
+    if (hammer_fe >= 0) hammer_hook(did);
+    if (!did && meas_on) measure_hook(did);
     if (!did && hw_on) host_write_hook(did);
     if (!did && snap_plan.size() > 0) snapshot_hook(did);
   endtask
@@ -1132,6 +1169,21 @@ module kinneret_tb;
     chip_reset(300.0);
     load_case(name);
     run_loaded_case();
+  endtask
+
+  // dump_all on fe0, then on fe1 with record reads during both rounds of dumps
+  task automatic test_dump_all();
+    test_case("dump_all");
+    fe_stop();
+    chip_reset(300.0);
+    fe_swap = 1'b1;
+    load_case("dump_all");
+    // The dump memory still holds the first run's records, so both rounds have two known dumps
+    hammer_fe   = 1;
+    hammer_from = '{64 * 4 - 20, 64 * 260 - 20};
+    run_loaded_case();
+    $display("%0d record reads during dumps", hammer_step);
+    if (hammer_step < 2) fail("too few record reads during the rounds of dumps");
   endtask
 
   task automatic test_host_writes(input string name);
@@ -1576,6 +1628,8 @@ module kinneret_tb;
 
   // fe1 reset part way through the reset case: fe0 channels keep matching the model
   bit fe1_reset_due = 1'b0;
+  int partial_fe    = 1;
+  int partial_at    = 64 * 6 + 30;
 
   task automatic test_soft_reset();
     logic [31:0] status, window, pending, tm_window;
@@ -1712,10 +1766,12 @@ module kinneret_tb;
     set_irq_enable(3'b001);
     fe_start(FE_CASE, pad_count(fe_case_n[0]), pad_count(fe_case_n[1]), FE_OFFSET);
     while (fe_run[0] || fe_run[1] || fe_active[0] || fe_active[1]) begin
-      if (fe1_reset_due && fe_count[1] >= 64 * 6 + 30) begin
+      if (fe1_reset_due && fe_count[partial_fe] >= partial_at - 64) begin
         fe1_reset_due = 1'b0;
-        for (int c = 0; c < CHANNELS; c++) if (cfg_init[c][1]) rec_ignore[c] = 1'b1;
-        soft_reset(3'b100);
+        while (fe_count[partial_fe] > partial_at) partial_at += 64;
+        fe_wait_count(partial_fe, partial_at);
+        for (int c = 0; c < CHANNELS; c++) if (cfg_init[c][1] == partial_fe[0]) rec_ignore[c] = 1'b1;
+        soft_reset(partial_fe == 1 ? 3'b100 : 3'b010);
       end
       if (irq === 1'b1) service_dumps(n_read);
       else #(150.0);
@@ -1723,8 +1779,9 @@ module kinneret_tb;
     drain_records();
     check_records_complete();
     for (int c = 0; c < CHANNELS; c++)
-      if (cfg_init[c] == 2'b01 && rec_count[c] == 0) fail("fe0 channel without records in the reset case");
-    rd_expect(A_STATUS, 32'h0, "STATUS after FE1_RESET in a case");
+      if (cfg_init[c][0] && cfg_init[c][1] != partial_fe[0] && rec_count[c] == 0)
+        fail($sformatf("channel %0d on the running front-end has no records in case %s", c, case_name));
+    rd_expect(A_STATUS, 32'h0, $sformatf("STATUS after FE%0d_RESET in a case", partial_fe));
   endtask
 
   // ==========================================================================
@@ -1879,6 +1936,56 @@ module kinneret_tb;
     irq_low = 1'b1;
     rd_expect(A_IRQ_STATUS, 32'h0, "IRQ_STATUS after every record was read");
     fe_stop();
+    test_mode_overrun();
+  endtask
+
+  // In test_mode every domain runs on clk, so stopped front-ends still deliver samples
+  task automatic test_mode_overrun();
+    int waited;
+    chip_reset(250.0);
+    for (int c = 0; c < 24; c++) random_channel(2 * c, 0, 0, 1'b1);
+    settle();
+    wait_cycles(3000);
+    if (err !== 1'b0) fail("err high with stopped front-end clocks");
+    rd_expect(A_STATUS, 32'h0, "STATUS with stopped front-end clocks");
+
+    // 24 channels cannot keep up with a sample every core cycle
+    err_allowed = 1'b1;
+    test_mode   = 1'b1;
+    waited      = 0;
+    while (err !== 1'b1) begin
+      wait_cycles(1);
+      waited = waited + 1;
+      if (waited > 2000) fail("err low 2,000 core cycles into test_mode with 24 channels on fe0");
+    end
+    $display("err rose %0d core cycles into test_mode", waited);
+
+    // rst_n with clk stopped, released at several FIFO pointer values. In test_mode every
+    // derived reset is rst_n itself, so the first clk edge already runs every domain.
+    for (int k = 0; k < 8; k++) begin
+      wait_cycles(3);
+      clk_stop = 1'b1;
+      #(3.0 * clk_period);
+      rst_n = 1'b0;
+      #(250.0);
+      rst_n = 1'b1;
+      shadow_reset();
+      #(3.0 * clk_period);
+      clk_stop = 1'b0;
+      err_allowed = 1'b0;
+      for (int n = 0; n < 200 + 5 * k; n++) begin
+        @(negedge clk);
+        if (err !== 1'b0) fail($sformatf("err high %0d core cycles after rst_n in test_mode with no channel enabled", n));
+      end
+    end
+    for (int c = 0; c < CHANNELS; c++) cfg_init[c] = 2'b00;
+
+    test_mode = 1'b0;
+    wait_cycles(4);
+    chip_reset(250.0);
+    settle();
+    if (err !== 1'b0 || irq !== 1'b0) fail("err or irq high after leaving test_mode");
+    check_reset_values(1'b1);
   endtask
 
   // ==========================================================================
@@ -1951,6 +2058,57 @@ module kinneret_tb;
   endtask
 
   // ==========================================================================
+  // Scheduler
+  // ==========================================================================
+  task automatic test_scheduler();
+    logic [31:0] window;
+    int target;
+    watchdog_ns = 20.0e6;
+    chip_reset(300.0);
+
+    // Channel 47 disabled at drifting offsets to the fe1 pass, so that it is dropped just
+    // before or after channel 45 is named. The disable write takes effect about 2,265 ns
+    // after its frame starts.
+    random_channel(45, 1, 0, 1'b1);
+    random_channel(47, 1, 0, 1'b0);
+    random_channel(2, 0, 0, 1'b1);
+    settle();
+    fe_period[0] = FE_PERIOD;
+    fe_period[1] = FE_PERIOD;
+    fe_start(FE_RANDOM, 0, 0, FE_OFFSET);
+    for (int k = 0; k < 32; k++) begin
+      wr(A_CONFIG + 16'd47, 32'h3);
+      target = 64 * (fe_count[1] / 64 + 2);
+      fe_wait_count(1, target - 38);
+      #(16.0 + 12.0 * real'(k));
+      wr(A_CONFIG + 16'd47, 32'h2);
+      fe_wait_count(1, fe_count[1] + 150);
+      if (err !== 1'b0) fail($sformatf("err high after channel 47 was disabled at offset %0d", k));
+      rd_expect(A_STATUS, 32'h0, $sformatf("STATUS after channel 47 was disabled at offset %0d", k));
+    end
+
+    // The channels that stayed enabled were visited in every window
+    fe_stop();
+    wait_cycles(1500);
+    spi_read(A_WINDOW, 1);
+    window = rbuf[0];
+    if (window[31:16] < 16'd64) fail($sformatf("only %0d fe1 windows", window[31:16]));
+    check_state_exact(45, int'(window[31:16]));
+    check_state_exact(2, int'(window[15:0]));
+    rd_expect(A_STATUS, 32'h0, "STATUS after the disable sweep");
+
+    // FE1_RESET part way through the epochs case while an fe1 window waits behind an fe0
+    // pass. The reset takes effect about 7 samples after both windows are complete.
+    soft_reset(3'b111);
+    clear_config();
+    load_case("epochs");
+    fe1_reset_due = 1'b1;
+    partial_fe    = 1;
+    partial_at    = 64 * 40 - 30;
+    run_loaded_case_partial();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   initial begin
@@ -1980,7 +2138,7 @@ module kinneret_tb;
 
     case (test_name)
       "workload":    test_workload();
-      "dump_all":    test_case("dump_all");
+      "dump_all":    test_dump_all();
       "codes":       test_case("codes");
       "epochs":      test_case("epochs");
       "snapshot":    test_snapshot();
@@ -1990,6 +2148,7 @@ module kinneret_tb;
       "soft_reset":  test_soft_reset();
       "overrun":     test_overrun();
       "time_mark":   test_time_mark();
+      "scheduler":   test_scheduler();
       default: fail({"unknown test ", test_name});
     endcase
 
