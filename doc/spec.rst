@@ -786,4 +786,11 @@ Metal5 stripes cross each memory's Metal4 supply pins (VDD, VDDARRAY, VSS) and
 join TopMetal1. Metal5 straps over the standard cells could not be connected
 to their rails (PDN-0179 in run F6), so Metal5 is used over the memories only.
 Static IR drop is held to 3% (36 mV) per rail with the pads as the only
-sources. Clock tree, IR drop and TopMetal2 spacing have not been measured yet.
+sources.
+
+The first clock tree (run C3, placement parasitics, so an estimate) gave an
+insertion of 2.57 to 3.03 ns at the slow corner and 1.39 to 1.67 ns at the
+fast one, a skew of 0.46 ns at slow and 0.28 ns at fast, memory clock pins
+0.04 ns ahead of the flops, and hold buffers of 0.32% of the cell area. These
+have not yet been measured on the routed die, and IR drop and TopMetal2
+spacing have not been measured yet.
