@@ -65,7 +65,7 @@ R13  the code column and the front-end pads       low    clk and the front-end p
 The cases of the second review are listed in the following table. S1 to S6
 each held for the plan as first written and were fixed in the specification.
 S7 and S8 were found while the reference model and the host bridge were
-written.
+written, and S9 by a testbench run. S9 is not fixed yet.
 
 ==== ============================================ ====== ================================================== ========================================
 No.  Failing case                                 Sev.   Fix                                                Cover
@@ -92,4 +92,10 @@ S7   a code whose length L has L mod 64 from 1 to medium the host writes the pad
 S8   the burst prefetch reads word 0 of the next  medium DUMP_PENDING cleared at word 9 of the copied       runs workload and dump_all: pass
      record and would clear its DUMP_PENDING             record, not at word 0
      unread
+S9   a front-end soft reset that lands during     medium open: the scheduler must drop the pass of a front- none yet; found by a scheduler run,
+     that front-end's own pass: the scheduler            end whose window counter restarts                  which now resets front-end 1 instead
+     still releases the window of the pass after
+     the reset ends, which frees a half of the
+     new window (assertion release_needs_window
+     fires)
 ==== ============================================ ====== ================================================== ========================================
