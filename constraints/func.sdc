@@ -43,7 +43,11 @@ set_input_delay  -clock spi_sclk -min 2.0  [get_ports {spi_mosi spi_csn}]
 
 # Select releases the shifter's reset at least 10 ns before the first rising
 # edge, so the falling-edge transmit registers first see a clock 30 ns later,
-# one period after the edge that the timer would pick
+# one period after the edge that the timer would pick. Proof: in mode 0 SCLK
+# is low while spi_csn is high (Interface, section 3.1), so the first SCLK
+# edge after select falls is a rising one, and the first falling edge comes
+# half a period after it. The timer's falling edge 10 ns before that rising
+# edge does not exist in a frame.
 set transmit_resets [all_registers -fall_clock spi_sclk -async_pins]
 set_multicycle_path -setup 2 -from [get_ports spi_csn] -to $transmit_resets
 
