@@ -75,7 +75,8 @@ completed windows modulo 2^16 and restarts at 0 with the front-end's reset.
 The SPI slave works in mode 0 and shifts the most significant bit first. A
 frame starts when spi_csn falls and ends when it rises. The host must keep
 spi_csn high for at least 100 ns between frames, and must lower spi_csn at
-least 10 ns before the first rising edge of SCLK.
+least 10 ns before the first rising edge of SCLK. SCLK is low whenever
+spi_csn is high.
 
 A frame carries the fields in the following table.
 
