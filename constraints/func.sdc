@@ -63,12 +63,13 @@ set_output_delay -clock spi_sclk -min 0.0  [get_ports spi_miso]
 # Core clock ports
 # ----------------------------------------------------------------------------
 
-# tm_out at most 12 ns after the clock pad, 3.49 ns past the next edge
-set_output_delay -clock clk -max -3.49 [get_ports tm_out]
-set_output_delay -clock clk -min 0.0   [get_ports tm_out]
+# tm_out, irq and err at most 12 ns after the clock pad, 3.49 ns past the
+# next edge
+set_output_delay -clock clk -max -3.49 [get_ports {tm_out irq err}]
+set_output_delay -clock clk -min 0.0   [get_ports {tm_out irq err}]
 
 set core_inputs  [get_ports {rst_n tm_in test_mode scan_en scan_in[*]}]
-set core_outputs [get_ports {irq err scan_out[*]}]
+set core_outputs [get_ports {scan_out[*]}]
 set_input_delay  -clock clk -max 0.0 $core_inputs
 set_input_delay  -clock clk -min 0.0 $core_inputs
 set_output_delay -clock clk -max 0.0 $core_outputs

@@ -48,7 +48,12 @@ fe*_i, fe*_q                     10 ns setup, 2 ns hold to fe*_clk rising
 spi_mosi, spi_csn                10 ns setup, 2 ns hold to spi_sclk rising
 spi_miso                         valid within 15 ns of spi_sclk falling
 tm_out                           at most 12 ns from clk rising
+irq, err                         at most 12 ns from clk rising
 ================================ ============================================
+
+irq and err are level outputs that the host reads without a clock. The
+requirements give them no budget, so they are held to the time-mark output's
+12 ns from the clock pin to the output pin.
 
 2 Samples
 =========

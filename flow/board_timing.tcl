@@ -120,12 +120,13 @@ board_item spi_setup   spi_sclk max 10.0 in  {spi_mosi spi_csn}
 board_item spi_hold    spi_sclk min 2.0  in  {spi_mosi spi_csn}
 board_item miso_valid  spi_sclk max 15.0 out {spi_miso}
 board_item tm_out      clk      max 12.0 out {tm_out}
+board_item irq_err     clk      max 12.0 out {irq err}
 
 # ----------------------------------------------------------------------------
 # Board load of the budgeted outputs
 # ----------------------------------------------------------------------------
 
-foreach port [get_ports {spi_miso tm_out}] {
+foreach port [get_ports {spi_miso tm_out irq err}] {
   set load [expr {[sta::port_ext_pin_cap $port max] * 1e12}]
   puts [format "board_load: %-5s %-12s %8.3f pF" $corner [get_full_name $port] $load]
 }

@@ -48,14 +48,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The output registers of irq and err are clocked early on purpose and are
-# listed under [[timing.offset]], so they are reported apart from the tree
-set offset_pins {u_core.u_host_bridge.irq$_DFF_PN0_/CLK u_core.u_host_bridge.err$_DFF_PN0_/CLK}
-
 # Arrivals are searched before the paths are read
 sta::worst_slack_cmd max
 array set latency {}
-array set offset {}
 foreach pin $sinks {
   set vertex [lindex [$pin vertices] 0]
   set times [::clock_arrival::at_vertex $vertex rise 1]
@@ -63,10 +58,6 @@ foreach pin $sinks {
   set memory [expr {[[[$pin instance] cell] name] ne "" && [string match RM_IHPSG13* [[[$pin instance] cell] name]]}]
   set name [sta::get_full_name $pin]
   dict for {corner time} [dict get $times clk] {
-    if {[lsearch -exact $offset_pins $name] >= 0} {
-      lappend offset($corner) [format "%s %.3f" $name [sta::time_sta_ui $time]]
-      continue
-    }
     lappend latency($corner) [list [sta::time_sta_ui $time] $memory $name]
   }
 }
@@ -99,10 +90,6 @@ foreach corner [lsort [array names latency]] {
   set lead [expr {[llength $memory_times] ? $flop_mean - [tcl::mathfunc::min {*}$memory_times] : 0.0}]
   puts $out [format "%-6s %6d %8.3f %8.3f %8.3f %8.3f %12.3f  %s" $corner [llength $values] \
     $min $mean $max [expr {$max - $min}] $lead [lindex $values end 2]]
-
-  foreach entry [expr {[info exists offset($corner)] ? $offset($corner) : {}}] {
-    puts $out [format "%-6s offset register %s ns" $corner $entry]
-  }
 
   # Targets of the specification's clock tree
   if {$max > 3.5} {

@@ -76,6 +76,15 @@ output_ns = [0.0, -3.49]
 against   = "pin"
 load_ff   = 10000
 
+# Interrupt and error outputs: level signals that the host samples without
+# a clock, given the time-mark output's 12 ns from the clock pad to the pin
+[[timing.port]]
+name      = ["irq", "err"]
+modes     = ["func"]
+output_ns = [0.0, -3.49]
+against   = "pin"
+load_ff   = 10000
+
 # Every other port: board load only, no budget from the requirements
 [[timing.port]]
 name      = ["*"]
@@ -96,3 +105,9 @@ max    = 0
 [[goal]]
 figure = "bench_sustained_msps"
 min    = 785.0
+
+# Outline fixed at RTL freeze: core of 475 rows at 52.7% starting
+# utilization, die 2,506.08 x 2,506.14 um with the pad ring and seal ring
+[[goal]]
+figure = "die_area_um2"
+max    = 6280588

@@ -128,13 +128,3 @@ scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
 reason = "the pad reset is asserted asynchronously and released through a reset synchronizer in each domain"
-
-# Output registers of irq and err, clocked 1.2 ns ahead of the tree
-[[timing.offset]]
-name   = ["u_core.u_host_bridge.irq$_DFF_PN0_", "u_core.u_host_bridge.err$_DFF_PN0_"]
-reason = "irq and err have one core period from the clock pad to the pin into the 10 pF board load, of which the output pad takes 4.1 ns at slow, so their registers take the clock from an earlier tap of the tree"
-
-# Die area of the outline fixed at RTL freeze (specification, section 12.1)
-[[goal]]
-figure = "die_area_um2"
-max    = 6280588
