@@ -233,6 +233,8 @@ set ::clock_tree_built 1
 read_sdc $repo_dir/constraints/func.sdc
 set_propagated_clock [all_clocks]
 
+join_clock_regions
+join_channel_regions 20.0
 detailed_placement -max_displacement {800 400}
 estimate_parasitics -placement
 
@@ -244,21 +246,17 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_balance.tcl]
 for {set round 0} {$round < 2} {incr round} {
   if {![balance_clock_branches clk slow]} break
+  join_clock_regions
   detailed_placement -max_displacement {800 400}
   estimate_parasitics -placement
 }
 
 # The falling SPI branch against the rising one, for the port skew
 if {[balance_clock_branches spi_sclk slow]} {
+  join_clock_regions
   detailed_placement -max_displacement {800 400}
   estimate_parasitics -placement
 }
-
-# irq and err have a full period from the clock pad to the pin into 10 pF,
-# of which the pad takes 4.1 ns at slow, so their registers are clocked
-# 1.2 ns early (listed under [[timing.offset]])
-advance_output_registers {irq err} clk slow 1.2
-estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Repair on the tree
@@ -272,6 +270,7 @@ repair_setup
 # Memory input hold is about 1 ns at the slow corner and goes to delay cells
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 20
 
+join_clock_regions
 join_channel_regions 20.0
 detailed_placement -max_displacement {800 400}
 check_placement -verbose

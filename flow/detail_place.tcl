@@ -35,7 +35,9 @@ optimize_mirroring
 estimate_parasitics -placement
 repair_design
 join_channel_regions 20.0
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_buffering -skip_gate_cloning -skip_pin_swap -repair_tns 100
+unset_case_analysis [get_ports scan_en]
 detailed_placement -max_displacement {800 400}
 check_placement -verbose
 

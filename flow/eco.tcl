@@ -20,12 +20,15 @@ define_process_corner -ext_model_index 0 X
 
 extract_corners 13_eco.before
 
+# Setup is read as sign-off reads it, with scan_en held low
 set report $build_dir/reports/13_eco
+set_case_analysis 0 [get_ports scan_en]
 report_worst_slack -max -digits 3
 report_tns -digits 3
+report_checks -path_delay max -corner slow -group_path_count 5 -sort_by_slack -digits 3 > $report.before.setup.rpt
+unset_case_analysis [get_ports scan_en]
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.before.drv.rpt
-report_checks -path_delay max -corner slow -group_path_count 5 -sort_by_slack -digits 3 > $report.before.setup.rpt
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -38,6 +41,18 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Clock branches on extracted wires
+# ----------------------------------------------------------------------------
+
+# The tree was balanced on the placement estimate, and routing made its
+# long trunks faster than that: the clock gates' branches behind them
+# arrived up to 0.4 ns early at slow. One more round of branch moves works
+# on the extracted arrivals. Only connections change, and the router lays
+# the moved branches again below.
+source [file join [file dirname [info script]] clock_balance.tcl]
+balance_clock_branches clk slow 0.1
 
 # An input pad's output drives its net alone and the resizer does not
 # buffer it, so a pad output over its slew limit (test_mode, which also
@@ -132,11 +147,13 @@ write_stage 13_eco
 # ----------------------------------------------------------------------------
 
 extract_corners 13_eco.after
+set_case_analysis 0 [get_ports scan_en]
 report_worst_slack -max -digits 3
 report_tns -digits 3
+report_checks -path_delay max -corner slow -group_path_count 5 -sort_by_slack -digits 3 > $report.after.setup.rpt
+unset_case_analysis [get_ports scan_en]
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.after.drv.rpt
-report_checks -path_delay max -corner slow -group_path_count 5 -sort_by_slack -digits 3 > $report.after.setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -sort_by_slack -digits 3 > $report.after.hold.rpt
 report_design_area

@@ -33,6 +33,10 @@ proc read_stage {name} {
   read_sdc $repo_dir/constraints/func.sdc
   source $platform_dir/setRC.tcl
   set_flow_dont_use
+
+  # Repairs aim well under the kit's 2.5 ns slew limit, because a cell left
+  # at 2.2 ns on a long wire took 1.8 ns of a memory address path at slow
+  set_max_transition 0.8 [current_design]
 }
 
 # Cells kept out of sizing and repair, as the platform lists them, plus the
@@ -84,6 +88,78 @@ proc join_channel_regions {halo} {
   }
 }
 
+# A clock buffer whose registers all sit in one channel region joins that
+# region, and starts inside it nearest its registers. Left out, the tree's
+# leaf buffers over a channel were legalized out of it, up to 490 um from
+# their registers, and their clock pins saw 263 ps of slew at typical.
+proc join_clock_regions {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || ![string match sg13g2_buf* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    if {[$net getSigType] ne "CLOCK" && ![regexp {^(clknet|memory_clock)} [$net getName]]} continue
+    set group NULL
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $output} continue
+      set load [$iterm getInst]
+      if {$group eq "NULL"} {
+        set group [$load getGroup]
+      }
+      if {[$load getGroup] ne $group || $group eq "NULL"} {
+        set group NULL
+        break
+      }
+      lassign [$load getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr loads
+    }
+    if {$group eq "NULL" || $loads == 0} continue
+    set channel [lindex [[$group getRegion] getBoundaries] 0]
+    set box [$inst getBBox]
+    set x [expr {min(max($sum_x / $loads, [$channel xMin]), [$channel xMax] - [$box getDX])}]
+    set y [expr {min(max($sum_y / $loads, [$channel yMin]), [$channel yMax] - [$box getDY])}]
+    $group addInst $inst
+    $inst setLocation $x $y
+    incr count
+  }
+  puts "regions: $count clock buffers join the region of their registers"
+}
+
+# An input pad drives its core net alone, and the resizer does not buffer
+# a pad's output. A pad with a wide fanout (test_mode, scan_en) gets a
+# buffer at the core edge beside it, and repair builds the tree from there.
+proc buffer_pad_outputs {} {
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  foreach pad [$block getInsts] {
+    if {![[$pad getMaster] isPad]} continue
+    set output [$pad findITerm p2c]
+    set input  [$pad findITerm pad]
+    if {$output eq "NULL" || $input eq "NULL" || [$output getNet] eq "NULL" || [$input getNet] eq "NULL"} continue
+    set net [$output getNet]
+    if {[llength [$net getITerms]] <= 9 || [[$input getNet] getName] in $clock_ports} continue
+    set box [$pad getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+    insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] -location [list [um $x] [um $y]] \
+      -buffer_name [$pad getName]_output_buffer
+    puts "buffer_pad_outputs: [$pad getName] drives [expr {[llength [$net getITerms]] - 1}] pins through a buffer"
+  }
+}
+
 # Pads drive the ports, so the nets between pads and ports keep their
 # drivers. Supply ports are left free, because a dont_touch supply net
 # stops the resizer from removing any buffer (ODB-0372).
@@ -107,7 +183,12 @@ proc hold_port_nets {} {
 # 4.5 ns on a path into the accumulators). Such chains go, and a second
 # pass repairs without new buffers. remove_buffers with no names would
 # strip every buffer, the clock tree too.
+#
+# Setup is repaired as sign-off times it, with scan_en held low. Left free,
+# its paths into the clock gates' test enables read -1.31 ns and took the
+# repair, while sign-off times them only at the shift clock.
 proc repair_setup {} {
+  set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -skip_pin_swap -repair_tns 100
 
   # Links from a rebuffer to a rebuffer that is its only load
@@ -144,6 +225,7 @@ proc repair_setup {} {
     remove_buffers {*}$chained
     repair_timing -setup -skip_pin_swap -skip_buffering -repair_tns 100
   }
+  unset_case_analysis [get_ports scan_en]
 }
 
 # The slow corner reads the capacitance 12% high and the fast one 12% low,

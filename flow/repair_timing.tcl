@@ -79,6 +79,7 @@ detailed_placement -max_displacement {800 400}
 # ----------------------------------------------------------------------------
 
 hold_port_nets
+buffer_pad_outputs
 
 estimate_parasitics -placement
 
@@ -92,7 +93,7 @@ repair_design
 # Setup
 # ----------------------------------------------------------------------------
 
-repair_timing -setup -skip_pin_swap -repair_tns 100
+repair_setup
 
 report_worst_slack -max -digits 3
 report_tns -digits 3

@@ -229,8 +229,18 @@ proc pad_net {name pin} {
   return [$inst findITerm $pin]
 }
 
-set scan_enable [[pad_net scan_en p2c] getNet]
-set test_mode   [[pad_net test_mode p2c] getNet]
+# A pad already buffered at placement feeds its loads through the buffer
+proc past_pad_buffer {net} {
+  foreach iterm [$net getITerms] {
+    if {[string match *_output_buffer [[$iterm getInst] getName]] && [$iterm isInputSignal]} {
+      return [[[$iterm getInst] findITerm X] getNet]
+    }
+  }
+  return $net
+}
+
+set scan_enable [past_pad_buffer [[pad_net scan_en p2c] getNet]]
+set test_mode   [past_pad_buffer [[pad_net test_mode p2c] getNet]]
 set gate_master [$db findMaster sg13g2_and2_1]
 
 # scan_out is tied low in the RTL, so each output pad's tie cell goes. The
@@ -273,8 +283,10 @@ set domain_count 0
 
 # The latch opens while the launching branch is low, so the capturing flop
 # sees the data half a cycle late. It is named for the kind of step, since
-# the functional constraints cut the paths through domain lockups.
-proc lockup {from_inst kind} {
+# the functional constraints cut the paths through domain lockups. It sits
+# beside the flop that it feeds, because a latch beside the launching flop
+# drove the whole span of the step alone (460 fF at the slow corner).
+proc lockup {from_inst to_inst kind} {
   global block latch_master tie_master latch_count
   set name scan_${kind}_lockup_$latch_count
   set latch [odb::dbInst_create $block $latch_master $name]
@@ -284,7 +296,7 @@ proc lockup {from_inst kind} {
   [$latch findITerm RESET_B] connect $high
   [$latch findITerm D] connect [[$from_inst findITerm Q] getNet]
   [$latch findITerm GATE_N] connect [[$from_inst findITerm CLK] getNet]
-  lassign [$from_inst getLocation] x y
+  lassign [$to_inst getLocation] x y
   $latch setLocation $x $y
   $latch setPlacementStatus PLACED
   $tie setLocation $x $y
@@ -340,10 +352,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
           if {$from_edge != $to_edge} {
             error "scan_chains: [$previous getName] to [$inst getName] changes domain and edge"
           }
-          set net [lockup $previous domain]
+          set net [lockup $previous $inst domain]
           incr domains
         } elseif {$from_edge == $to_edge} {
-          set net [lockup $previous branch]
+          set net [lockup $previous $inst branch]
           incr branches
         }
       }
@@ -388,6 +400,7 @@ puts [format "scan_chains: %d flops in %d chains, %d lockup latches (%d between 
 connect_supplies
 
 # Scan enable and the chain ends cross the die
+buffer_pad_outputs
 estimate_parasitics -placement
 repair_design
 
