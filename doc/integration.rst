@@ -42,6 +42,78 @@ reach the core ring through the pad ring's rails. The memories' array supply
 drop is held to 3% (36 mV) per rail with the pads as the only sources, which
 has not been measured yet.
 
+2.1 Supply pad rating
+---------------------
+
+The kit's I/O library gives its supply pads no current rating, so the
+rating of each core supply pad is derived from the pad's own metal. A core
+supply pad takes its current from the bond pad through a port 70 um wide at
+its outer edge, on Metal2 to TopMetal2, and passes it to the pad ring's
+rails, which cross the 80 um cell from 140 um inward. The core ring's
+TopMetal2 stubs land on the TopMetal1 rail of their net through TopVia2
+arrays. The pad's abstract gives only the port and the rails, so the metal
+between them is taken from the pad's GDS in the kit.
+
+The rating is the narrowest cross-section of the metal that crosses from
+the port to the rails times the layer's limit, summed over the layers that
+cross, and bounded by every cut layer in series between that metal and the
+TopMetal1 rail. Only the pad's own cuts are counted, although the rails
+carry current on to the cuts of the cells beside the pad, so the rating is
+a lower bound. In sg13g2_IOPadVdd a TopMetal2 strap 65 um wide with two
+5 um slots crosses to the rails and joins the TopMetal1 rail through
+TopVia2. In sg13g2_IOPadVss a Metal2 plate, which narrows to three fingers
+of 18.47 um, crosses to the Metal3 rail. The ground rail changes layer
+inside the cell, from Metal3 at 140 to 158 um to Metal4 and above at 160 to
+178 um, and only 92 Via3 cuts make this step. The elements of both pads are
+given in the following table.
+
+=============== ================================= ========== ======== ==========
+Pad             Element                           Size       Limit    Capacity
+=============== ================================= ========== ======== ==========
+sg13g2_IOPadVdd TopMetal2 strap at its narrowest  54.99 um   16 mA/um 879.8 mA
+sg13g2_IOPadVdd TopVia2, strap to TopMetal1 rail  224 cuts   10 mA    2,240 mA
+sg13g2_IOPadVss Metal2 plate at its narrowest     55.41 um   2 mA/um  110.8 mA
+sg13g2_IOPadVss Via2, plate to Metal3 rail        4,234 cuts 0.4 mA   1,693.6 mA
+sg13g2_IOPadVss Via3, Metal3 to Metal4 rail       92 cuts    0.4 mA   36.8 mA
+sg13g2_IOPadVss Via4, Metal4 to Metal5 rail       234 cuts   0.4 mA   93.6 mA
+sg13g2_IOPadVss TopVia1, Metal5 to TopMetal1 rail 266 cuts   1.4 mA   372.4 mA
+=============== ================================= ========== ======== ==========
+
+sg13g2_IOPadVdd is thus rated at 879.8 mA, set by its strap, and
+sg13g2_IOPadVss at 36.8 mA, set by its Via3 cuts. The limits are the
+DCCURRENTDENSITY AVERAGE values of the technology LEF, which states no
+temperature. The SG13G2 Process Specification (Rev. 1.2, section 2.15)
+gives the same values for a lifetime of 11 years at 105 C, with the cut
+layers in mA per via, and the check reads the LEF's cut values per cut in
+the same way. The kit gives no limit at 125 C, the temperature of the slow
+timing corner. make em-check derives the rating each time it runs from the
+kit's technology LEF, pad abstract and pad GDS, so a new kit is read and
+not copied.
+
+The IOVDD and IOVSS pads carry no core current. Their bond pad port belongs
+to iovdd or iovss, and their vdd and vss pins are only the rails that pass
+through the cell. Their own current is not checked, because sign-off's
+static IR analysis covers VDD and VSS only.
+
+Sign-off's static IR analysis feeds each net at six of the core ring's
+TopMetal2 stubs, three on the left side and three on the right. Each pad is
+charged with the whole current of the stub nearest it, also where two or
+three pads share a stub, as the pads of the top side do. The worst pad of
+each net on run R3 is given in the following table.
+
+==== ============ ======== ======== =====
+Net  Pad          Current  Rating   Ratio
+==== ============ ======== ======== =====
+VDD  u_pad_vdd_r0 15.01 mA 879.8 mA 0.017
+VSS  u_pad_vss_l0 14.95 mA 36.8 mA  0.406
+==== ============ ======== ======== =====
+
+These currents are estimates, because the analysis takes the stubs as point
+sources and leaves out the resistance of the pad ring's rails. Each net
+draws 68.1 mA in all on run R3, more than one sg13g2_IOPadVss is rated for,
+so the ground pads stay within their rating only while no pad carries more
+than 36.8 mA of it.
+
 3 Clocks
 ========
 

@@ -167,7 +167,7 @@ def read_macros(paths):
         for keyword, name, body in lef_blocks(lef_tokens(path)):
             if keyword != "MACRO":
                 continue
-            macro = {"size": None, "rects": []}
+            macro = {"size": None, "rects": [], "pins": defaultdict(list)}
             macros[name] = macro
             index = 0
             while index < len(body):
@@ -180,7 +180,8 @@ def read_macros(paths):
                     end = index + 2
                     while not (body[end] == "END" and body[end + 1] == pin):
                         end += 1
-                    read_pin(body[index + 2:end], macro["rects"])
+                    read_pin(body[index + 2:end], macro["pins"][pin])
+                    macro["rects"].extend(macro["pins"][pin])
                     index = end + 2
                 elif token == "OBS":
                     while body[index] != "END":
@@ -237,7 +238,7 @@ def read_components(lines, units, macros):
             box = (x, y, x + height, y + width)
         else:
             box = (x, y, x + width, y + height)
-        placed.append((master, orientation, x, y, box))
+        placed.append((statement[1], master, orientation, x, y, box))
     return placed
 
 
@@ -251,7 +252,7 @@ def pin_rects(macro, orientation, x, y):
 
 
 # ----------------------------------------------------------------------------
-# DEF: via definitions, supply wiring and pad cells
+# DEF: via definitions and supply wiring
 # ----------------------------------------------------------------------------
 
 def def_sections(path, names):
@@ -353,15 +354,6 @@ def read_def_vias(lines, units, lef_vias, order):
 def bounding(boxes):
     return [min(box[0] for box in boxes), min(box[1] for box in boxes),
             max(box[2] for box in boxes), max(box[3] for box in boxes)]
-
-
-def read_pads(lines, cells):
-    counts = defaultdict(int)
-    for line in lines:
-        words = line.split()
-        if len(words) >= 3 and words[0] == "-" and words[2] in cells:
-            counts[words[2]] += 1
-    return counts
 
 
 def read_wiring(lines, units, nets, vias):
@@ -612,6 +604,135 @@ def feed_current(segments, layer, x, y, radius):
 
 
 # ----------------------------------------------------------------------------
+# Supply pad rating
+# ----------------------------------------------------------------------------
+
+# Drawn shapes of each LEF layer, from the kit's stream layer map
+def read_layer_map(path):
+    if not os.path.isfile(path):
+        fail(f"layer map {path} not found")
+    numbers = {}
+    with open(path) as table:
+        for line in table:
+            words = line.split("#", 1)[0].split()
+            if len(words) == 4 and "VIA" in words[1].split(",") and words[0] not in numbers:
+                numbers[words[0]] = (int(words[2]), int(words[3]))
+    return numbers
+
+
+# The pad's abstract gives only the two ends of its supply path, the bond pad
+# port at the outer edge (y = 0) and the rails across the cell, so the metal
+# between them is traced in the pad's GDS
+def pad_rating(cell, pin, macro, layers, order, gds_path, map_path):
+    width = macro["size"][0]
+    rects = macro["pins"].get(pin)
+    if not rects:
+        fail(f"{cell} has no pin {pin} in the pad LEF")
+    bond = [rect for rect in rects if rect[2] <= TOLERANCE and rect[3] - rect[1] < width - TOLERANCE]
+    rails = [rect for rect in rects if rect[1] <= TOLERANCE and rect[3] >= width - TOLERANCE]
+    if not bond or not rails:
+        fail(f"{cell} pin {pin} has no bond pad port at its outer edge or no rail across the cell")
+    band = (max(rect[4] for rect in bond), min(rect[2] for rect in rails))
+    if band[0] >= band[1]:
+        fail(f"{cell} pin {pin}: the bond pad port overlaps the rails")
+    top_rail = max((rect[0] for rect in rails), key=order.index)
+
+    routing = [name for name in order if layers[name]["type"] == "ROUTING"]
+    stack = []
+    for lower, upper in zip(routing, routing[1:]):
+        between = [name for name in order[order.index(lower) + 1:order.index(upper)] if layers[name]["type"] == "CUT"]
+        if len(between) != 1:
+            fail(f"technology LEF: {len(between)} cut layers between {lower} and {upper}")
+        stack.append((lower, between[0], upper))
+
+    try:
+        import klayout.db as db
+    except ImportError:
+        fail("klayout.db cannot be imported")
+    if not os.path.isfile(gds_path):
+        fail(f"pad GDS {gds_path} not found")
+    numbers = read_layer_map(map_path)
+    library = db.Layout()
+    library.read(gds_path)
+    top = library.cell(cell)
+    if top is None:
+        fail(f"{gds_path} has no cell {cell}")
+    scale = 1 / library.dbu
+
+    def box(x0, y0, x1, y1):
+        return db.Box(round(x0 * scale), round(y0 * scale), round(x1 * scale), round(y1 * scale))
+
+    shapes = {}
+    for name in routing + [cut for _, cut, _ in stack]:
+        if name not in numbers:
+            fail(f"{map_path} has no stream layer for {name}")
+        index = library.find_layer(*numbers[name])
+        shapes[name] = db.Region() if index is None else db.Region(top.begin_shapes_rec(index)).merged()
+
+    # Net of the pin, grown from the bond pad port through the cuts
+    net = {name: db.Region() for name in routing}
+    for layer, x0, y0, x1, y1 in bond:
+        if layer not in net:
+            fail(f"{cell} pin {pin}: bond pad port on {layer}, which is no routing layer")
+        net[layer] += shapes[layer].interacting(db.Region(box(x0, y0, x1, y1)))
+    area = None
+    while area != sum(region.area() for region in net.values()):
+        area = sum(region.area() for region in net.values())
+        for lower, cut, upper in stack:
+            down = shapes[cut].interacting(net[lower])
+            up = shapes[cut].interacting(net[upper])
+            net[upper] = (net[upper] + shapes[upper].interacting(down)).merged()
+            net[lower] = (net[lower] + shapes[lower].interacting(up)).merged()
+    for layer, x0, y0, x1, y1 in rails:
+        if not (db.Region(box(x0, y0, x1, y1)) - net[layer]).is_empty():
+            fail(f"{gds_path}: the {layer} rail of {cell} pin {pin} is not joined to its bond pad port")
+
+    # Narrowest cross-section of each layer over the band
+    frame = top.bbox()
+    bottom, ceiling = round(band[0] * scale), round(band[1] * scale)
+    metals = []
+    for name in routing:
+        inside = net[name] & db.Region(db.Box(frame.left, bottom, frame.right, ceiling))
+        levels = sorted({bottom, ceiling} | {point.y for edge in inside.edges() for point in (edge.p1, edge.p2)})
+        narrowest = None
+        for low, high in zip(levels, levels[1:]):
+            middle = (low + high) // 2
+            section = (inside & db.Region(db.Box(frame.left, middle, frame.right, middle + 1))).area()
+            narrowest = section if narrowest is None else min(narrowest, section)
+        if narrowest:
+            if layers[name]["limit"] is None:
+                fail(f"{name}: no DCCURRENTDENSITY in the technology LEF")
+            metal = narrowest / scale
+            limit = metal_limit(layers[name], metal)
+            metals.append((name, metal, limit, metal * limit))
+    if not metals:
+        fail(f"no metal of {cell} pin {pin} crosses from the bond pad port to the rails")
+
+    # Cut layers in series up to the highest rail, where the core ring's stubs
+    # land. Only the pad's own cuts count, though the rails carry current on
+    # to the cuts of the cells beside it, so the rating is a lower bound.
+    carrying = {name for name, *_ in metals}
+    span = [routing.index(name) for name in carrying | {top_rail}]
+    zone = db.Region(db.Box(frame.left, ceiling, frame.right, frame.top))
+    cuts = []
+    for lower, cut, upper in stack:
+        if not min(span) <= routing.index(lower) < max(span) or {lower, upper} <= carrying:
+            continue
+        limit = layers[cut]["limit"]
+        if limit is None or isinstance(limit, list):
+            fail(f"{cut}: no single DCCURRENTDENSITY AVERAGE value in the technology LEF")
+        count = shapes[cut].inside(zone).interacting(net[lower]).interacting(net[upper]).count()
+        cuts.append((cut, count, limit, count * limit))
+
+    rating = sum(capacity for *_, capacity in metals)
+    weakest = "+".join(name for name, *_ in metals)
+    for cut, _, _, capacity in cuts:
+        if capacity < rating:
+            rating, weakest = capacity, cut
+    return {"metals": metals, "cuts": cuts, "band": band, "rail": top_rail, "rating": rating, "by": weakest}
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -632,9 +753,12 @@ def main():
     parser.add_argument("--cell-lef", action="append", default=[])
     parser.add_argument("--config", default="signoff/kinneret_chip.toml")
     parser.add_argument("--feed-radius", type=float, default=10.0)
-    parser.add_argument("--pad", action="append", default=["VDD=sg13g2_IOPadVdd", "VSS=sg13g2_IOPadVss"])
-    parser.add_argument("--pad-rating-ma", action="append", default=[],
-                        help="NET=MA, a supply pad's DC rating from a stated document")
+    parser.add_argument("--pad", action="append", default=["VDD=sg13g2_IOPadVdd/vdd", "VSS=sg13g2_IOPadVss/vss"],
+                        help="NET=CELL/PIN, the supply pad of a net and its pin")
+    parser.add_argument("--pad-gds", default=os.path.join(os.environ.get("PDK_ROOT", ""),
+                                                          "ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"))
+    parser.add_argument("--layer-map", default=os.path.join(os.environ.get("PDK_ROOT", ""),
+                                                            "ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map"))
     arguments = parser.parse_args()
 
     try:
@@ -655,27 +779,43 @@ def main():
 
 
 def run(arguments):
+    pads = {}
+    for entry in arguments.pad:
+        net, _, cell = entry.partition("=")
+        cell, _, pin = cell.partition("/")
+        if not (net and cell and pin):
+            fail(f"--pad {entry} is not NET=CELL/PIN")
+        pads[net] = (cell, pin)
+
+    # Every net with a supply pad must have its current file
     if not os.path.isdir(arguments.ir):
         fail(f"folder {arguments.ir} not found")
-    nets = sorted(name[:-len(".current.csv")] for name in os.listdir(arguments.ir) if name.endswith(".current.csv"))
-    if not nets:
-        fail(f"no NET.current.csv in {arguments.ir}")
+    found = {name[:-len(".current.csv")] for name in os.listdir(arguments.ir) if name.endswith(".current.csv")}
+    for net in sorted(set(pads) - found):
+        fail(f"{net}.current.csv not found in {arguments.ir}")
+    nets = sorted(found)
 
     layers, order, lef_vias = read_limits(arguments.lef)
-    pads = dict(entry.split("=", 1) for entry in arguments.pad)
-    ratings = {}
-    for entry in arguments.pad_rating_ma:
-        net, value = entry.split("=", 1)
-        ratings[net] = float(value)
-
     units, sections = def_sections(arguments.design, ["VIAS", "COMPONENTS", "SPECIALNETS"])
     vias = read_def_vias(sections["VIAS"], units, lef_vias, order)
     wires, placed = read_wiring(sections["SPECIALNETS"], units, nets, vias)
-    pad_counts = read_pads(sections["COMPONENTS"], set(pads.values()))
     macros = read_macros(arguments.cell_lef or default_cell_lefs())
     instances = Index()
-    for master, orientation, x, y, box in read_components(sections["COMPONENTS"], units, macros):
+    centres = defaultdict(list)
+    for name, master, orientation, x, y, box in read_components(sections["COMPONENTS"], units, macros):
         instances.add("cell", box, (master, orientation, x, y))
+        centres[master].append((name, ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)))
+
+    # Supply pad ratings, or the reason that there is none
+    ratings = {}
+    for net, (cell, pin) in pads.items():
+        if cell not in macros:
+            fail(f"pad cell {cell} is in no cell LEF")
+        try:
+            ratings[net] = pad_rating(cell, pin, macros[cell], layers, order, arguments.pad_gds,
+                                      arguments.layer_map)
+        except CannotRun as error:
+            ratings[net] = str(error)
 
     if not os.path.isfile(arguments.config):
         fail(f"{arguments.config} not found")
@@ -747,33 +887,59 @@ def run(arguments):
             notes.append(f"{net} {layers_crossed}: {count} vias inside cells or pads, largest {largest:.3f} mA, "
                          f"not judged because the LEF gives no cut count")
 
-        # Feed points and pads
+        # Feed points
         points = sources.get(net)
         if not points:
             fail(f"{arguments.config}: no [power] sources for {net}")
+        if net not in pads:
+            fail(f"no pad cell given for {net} (--pad {net}=CELL/PIN)")
+        cell, pin = pads[net]
+        placed_pads = sorted(centres.get(cell, []))
+        if not placed_pads:
+            fail(f"{arguments.design}: no {cell} pads")
         feeds = []
         for layer, x, y in points:
             current = feed_current(segments, layer, x, y, arguments.feed_radius)
             if current is None:
                 fail(f"{net}: no {layer} node within {arguments.feed_radius} um of feed point ({x}, {y})")
-            feeds.append(current)
-            print(f"feed net={net} layer={layer} at={x:.2f},{y:.2f} current_ma={current:.2f}")
-        cell = pads.get(net)
-        if cell is None:
-            fail(f"no pad cell given for {net} (--pad {net}=CELL)")
-        count = pad_counts.get(cell, 0)
-        if count == 0:
-            fail(f"{arguments.design}: no {cell} pads")
-        total = sum(feeds)
-        share = total / count
-        rating = ratings.get(net)
-        text = "none" if rating is None else f"{rating:g}"
-        print(f"pad  net={net} cell={cell} pads={count} net_ma={total:.2f} share_ma={share:.2f} "
-              f"feed_max_ma={max(feeds):.2f} rating_ma={text}")
-        if rating is None:
-            notes.append(f"no rating for {cell}: the kit's I/O library gives none, so the {net} pads are not judged")
-        elif max(feeds) > rating:
-            over += 1
+            feeds.append((x, y, current, layer))
+        nearest = {name: min(feeds, key=lambda feed: math.hypot(feed[0] - centre[0], feed[1] - centre[1]))
+                   for name, centre in placed_pads}
+        for x, y, current, layer in feeds:
+            served = sum(1 for feed in nearest.values() if feed[:2] == (x, y))
+            print(f"feed net={net} layer={layer} at={x:.2f},{y:.2f} current_ma={current:.2f} pads={served}")
+
+        # Pad rating
+        rating = ratings[net]
+        if isinstance(rating, str):
+            print(f"rating cell={cell} pin={pin} rating_ma=none reason: {rating}")
+            notes.append(f"no rating for {cell} pin {pin}: {rating}, so the {net} pads are not judged")
+        else:
+            for layer, width, limit, capacity in rating["metals"]:
+                print(f"rating cell={cell} pin={pin} layer={layer:<9} kind=metal width_um={width:.3f} "
+                      f"limit_ma_per_um={limit:g} capacity_ma={capacity:.2f}")
+            for cut, count, limit, capacity in rating["cuts"]:
+                print(f"rating cell={cell} pin={pin} layer={cut:<9} kind=via   cuts={count} "
+                      f"limit_ma_per_cut={limit:g} capacity_ma={capacity:.2f}")
+            print(f"rating cell={cell} pin={pin} band_um={rating['band'][0]:g}:{rating['band'][1]:g} "
+                  f"rail={rating['rail']} rating_ma={rating['rating']:.2f} limited_by={rating['by']}")
+
+        # Pads, each charged with the whole current of the feed point nearest it
+        total = sum(feed[2] for feed in feeds)
+        pads_over = 0
+        for name, centre in placed_pads:
+            x, y, current, _ = nearest[name]
+            if isinstance(rating, str):
+                judged = "rating_ma=none"
+            else:
+                ratio = current / rating["rating"]
+                judged = f"rating_ma={rating['rating']:.2f} ratio={ratio:.3f}"
+                pads_over += ratio > 1
+            print(f"pad  net={net} name={name} feed={x:.2f},{y:.2f} current_ma={current:.2f} {judged}")
+        print(f"pad  net={net} cell={cell} pads={len(placed_pads)} net_ma={total:.2f} "
+              f"share_ma={total / len(placed_pads):.2f} feed_max_ma={max(feed[2] for feed in feeds):.2f} "
+              f"over={pads_over}")
+        over += pads_over
 
     return over, notes
 

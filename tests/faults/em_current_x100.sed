@@ -1,4 +1,4 @@
-# deliberate test bug: every segment current times 100, so the grid must fail its DC limits
+# deliberate test bug: every segment current times 100, so the grid and the supply pads must fail their DC limits
 s/e-02$/e+00/;t
 s/e-03$/e-01/;t
 s/e-04$/e-02/;t
