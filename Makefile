@@ -101,19 +101,21 @@ $(BUILD_DIR)/14_final.gds: $(BUILD_DIR)/14_final.odb flow/gds.py
 	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -r flow/gds.py > $(BUILD_DIR)/logs/14_gds.log 2>&1 || (tail -5 $(BUILD_DIR)/logs/14_gds.log; exit 1)
 	test -f $@
 
-# The kit's seal ring, its fill of Metal1 to TopMetal2, and an own tiled fill
-# of Activ and GatPoly, whose kit script does not end on a die this size
+# The kit's seal ring and TopMetal fill, then an own fill of Metal1 to Metal5,
+# Activ and GatPoly. The kit's script hands its width to the ring's Y axis,
+# so the die's height goes in as width. Its Metal fill leaves the routed core
+# under 25%, and its Activ fill does not end on a die this size.
 $(FINAL_GDS): $(BUILD_DIR)/14_final.gds flow/fill.py
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz \
 	  -r $(KLAYOUT_KIT)/tech/scripts/sealring.py \
-	  -rd width=$$(awk '/^DIEAREA/ {print $$7 / 1000}' $(BUILD_DIR)/14_final.def) \
-	  -rd height=$$(awk '/^DIEAREA/ {print $$8 / 1000}' $(BUILD_DIR)/14_final.def) \
+	  -rd width=$$(awk '/^DIEAREA/ {print $$8 / 1000}' $(BUILD_DIR)/14_final.def) \
+	  -rd height=$$(awk '/^DIEAREA/ {print $$7 / 1000}' $(BUILD_DIR)/14_final.def) \
 	  -rd input=$< -rd output=$(BUILD_DIR)/15_sealring.gds > $(BUILD_DIR)/logs/15_sealring.log 2>&1
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz \
-	  -r $(KLAYOUT_KIT)/tech/scripts/filler.py -rd no_activ \
+	  -r $(KLAYOUT_KIT)/tech/scripts/filler.py -rd no_activ -rd no_metal \
 	  -rd output_file=$(BUILD_DIR)/16_metal_fill.gds $(BUILD_DIR)/15_sealring.gds > $(BUILD_DIR)/logs/16_metal_fill.log 2>&1
-	klayout -zz -r flow/fill.py -rd input=$(BUILD_DIR)/16_metal_fill.gds -rd output=$@ \
-	  > $(BUILD_DIR)/logs/17_active_fill.log 2>&1
+	python3 flow/fill.py $(BUILD_DIR)/16_metal_fill.gds $@ --threads $(NUM_CORES) \
+	  > $(BUILD_DIR)/logs/17_fill.log 2>&1 || (tail -5 $(BUILD_DIR)/logs/17_fill.log; exit 1)
 	test -f $@
 
 # TM2.bR, which the kit's deck runs only among its recommended rules
@@ -136,6 +138,17 @@ $(BUILD_DIR)/layout_routed.png: $(FINAL_GDS) flow/routed_picture.py
 	klayout -zz -r flow/routed_picture.py -rd input=$< -rd output=$@ > $(BUILD_DIR)/logs/routed_picture.log 2>&1
 	test -f $@
 
+.PHONY: unit_picture
+
+unit_picture: $(BUILD_DIR)/layout_units.png
+
+# Routed cells coloured by unit, with the memories and the pad ring
+$(BUILD_DIR)/layout_units.png: $(BUILD_DIR)/14_final.odb flow/unit_picture.tcl flow/unit_picture.py flow/load.tcl
+	mkdir -p $(BUILD_DIR)/logs
+	$(OPENROAD) flow/unit_picture.tcl > $(BUILD_DIR)/logs/unit_picture.log 2>&1 || (tail -5 $(BUILD_DIR)/logs/unit_picture.log; exit 1)
+	klayout -zz -r flow/unit_picture.py >> $(BUILD_DIR)/logs/unit_picture.log 2>&1 || (tail -5 $(BUILD_DIR)/logs/unit_picture.log; exit 1)
+	test -f $@
+
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
@@ -143,23 +156,73 @@ $(BUILD_DIR)/layout_routed.png: $(FINAL_GDS) flow/routed_picture.py
 VIEWS = $(BUILD_DIR)/views
 
 views: $(FINAL_GDS) $(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).v \
-       $(foreach corner,slow fast,$(VIEWS)/$(DESIGN_NAME)_$(corner).lib $(VIEWS)/$(DESIGN_NAME)_$(corner).spef) \
+       $(foreach corner,slow typ fast,$(VIEWS)/$(DESIGN_NAME)_$(corner).lib $(VIEWS)/$(DESIGN_NAME)_$(corner).spef) \
        $(foreach mode,func shift,$(VIEWS)/$(DESIGN_NAME)_$(mode).sdc)
 	cp $(FINAL_GDS) $(VIEWS)/
 
-$(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).v: $(BUILD_DIR)/14_final.odb flow/views.tcl
-	mkdir -p $(VIEWS)
-	VIEW=abstract $(OPENROAD) flow/views.tcl > $(BUILD_DIR)/logs/views_abstract.log 2>&1
+$(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).v &: $(BUILD_DIR)/14_final.odb flow/views.tcl
+	mkdir -p $(VIEWS) $(BUILD_DIR)/logs
+	VIEW=abstract $(OPENROAD) flow/views.tcl > $(BUILD_DIR)/logs/views_abstract.log 2>&1 \
+	  || (tail -5 $(BUILD_DIR)/logs/views_abstract.log; exit 1)
 
 # Each corner in a session of its own, or the fast view takes the slow
 # corner's clock-to-output
-$(VIEWS)/$(DESIGN_NAME)_%.lib $(VIEWS)/$(DESIGN_NAME)_%.spef: $(BUILD_DIR)/14_final.odb flow/views.tcl
-	mkdir -p $(VIEWS)
-	VIEW=timing VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(BUILD_DIR)/logs/views_$*.log 2>&1
+$(VIEWS)/$(DESIGN_NAME)_%.lib $(VIEWS)/$(DESIGN_NAME)_%.spef: $(BUILD_DIR)/14_final.odb flow/views.tcl \
+                                                           constraints/common.sdc constraints/func.sdc
+	mkdir -p $(VIEWS) $(BUILD_DIR)/logs
+	VIEW=timing VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(BUILD_DIR)/logs/views_$*.log 2>&1 \
+	  || (tail -5 $(BUILD_DIR)/logs/views_$*.log; exit 1)
 
-$(VIEWS)/$(DESIGN_NAME)_%.sdc: $(BUILD_DIR)/14_final.odb flow/views.tcl constraints/%.sdc
-	mkdir -p $(VIEWS)
-	VIEW=constraints VIEW_MODE=$* $(OPENROAD) flow/views.tcl > $(BUILD_DIR)/logs/views_$*_sdc.log 2>&1
+$(VIEWS)/$(DESIGN_NAME)_%.sdc: $(BUILD_DIR)/14_final.odb flow/views.tcl constraints/common.sdc constraints/%.sdc
+	mkdir -p $(VIEWS) $(BUILD_DIR)/logs
+	VIEW=constraints VIEW_MODE=$* $(OPENROAD) flow/views.tcl > $(BUILD_DIR)/logs/views_$*_sdc.log 2>&1 \
+	  || (tail -5 $(BUILD_DIR)/logs/views_$*_sdc.log; exit 1)
+
+.PHONY: views-check views-check-fault pad-check pad-check-fault
+
+# Each mode read back from the views alone, in the views folder, at slow
+# (setup) and fast (hold) against the reports of the last make signoff-full
+views-check: $(VIEWS)/$(DESIGN_NAME).v $(foreach corner,slow fast,$(VIEWS)/$(DESIGN_NAME)_$(corner).spef) \
+             $(foreach mode,func shift,$(VIEWS)/$(DESIGN_NAME)_$(mode).sdc) flow/views_check.tcl
+	mkdir -p $(BUILD_DIR)/logs
+	status=0; \
+	for run in func:slow func:fast shift:slow shift:fast; do \
+	  mode=$${run%:*}; corner=$${run#*:}; log=$(BUILD_DIR)/logs/views_check_$${mode}_$$corner.log; \
+	  (cd $(VIEWS) && CHECK_MODE=$$mode CHECK_CORNER=$$corner $(OPENROAD) $(CURDIR)/flow/views_check.tcl) > $$log 2>&1 \
+	    || { grep -q '^VIEWS FAIL' $$log || echo "VIEWS FAIL $$mode $$corner: stopped without a verdict ($$log)"; status=1; }; \
+	  grep -E '^(views_check:|group|VIEWS) ' $$log; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "VIEWS PASS"; else echo "VIEWS FAIL"; exit 1; fi
+
+# The functional SDC without its scan_en case analysis must fail at slow
+views-check-fault: $(VIEWS)/$(DESIGN_NAME)_func.sdc flow/views_check.tcl
+	rm -rf $(BUILD_DIR)/views_fault && mkdir -p $(BUILD_DIR)/views_fault $(BUILD_DIR)/logs
+	for file in $(VIEWS)/*; do ln -s $$file $(BUILD_DIR)/views_fault/; done
+	rm $(BUILD_DIR)/views_fault/$(DESIGN_NAME)_func.sdc
+	grep -v 'set_case_analysis 0 \[get_ports {scan_en}\]' $(VIEWS)/$(DESIGN_NAME)_func.sdc \
+	  > $(BUILD_DIR)/views_fault/$(DESIGN_NAME)_func.sdc
+	! cmp -s $(VIEWS)/$(DESIGN_NAME)_func.sdc $(BUILD_DIR)/views_fault/$(DESIGN_NAME)_func.sdc
+	(cd $(BUILD_DIR)/views_fault && VIEWS_DIR=$(BUILD_DIR)/views_fault CHECK_MODE=func CHECK_CORNER=slow \
+	  $(OPENROAD) $(CURDIR)/flow/views_check.tcl) > $(BUILD_DIR)/logs/views_check_fault.log 2>&1; \
+	  status=$$?; grep '^VIEWS FAIL' $(BUILD_DIR)/logs/views_check_fault.log; test $$status -ne 0
+
+PYTHON_EXE ?= python3
+
+# Pads of the released GDS, with the nets of its pin labels, against the
+# pad list
+pad-check: flow/pad_check.py
+	mkdir -p $(BUILD_DIR)/reports
+	$(PYTHON_EXE) flow/pad_check.py $(FINAL_GDS) doc/pads.rst --top $(DESIGN_NAME) \
+	  | tee $(BUILD_DIR)/reports/pad_check.txt
+
+# The pad list with irq and err swapped must fail
+pad-check-fault: flow/pad_check.py tests/faults/pads_irq_err_swapped.patch
+	rm -rf $(BUILD_DIR)/pad_fault && mkdir -p $(BUILD_DIR)/pad_fault/doc
+	cp doc/pads.rst $(BUILD_DIR)/pad_fault/doc/
+	patch -s -d $(BUILD_DIR)/pad_fault -p1 < tests/faults/pads_irq_err_swapped.patch
+	status=0; $(PYTHON_EXE) flow/pad_check.py $(FINAL_GDS) $(BUILD_DIR)/pad_fault/doc/pads.rst \
+	  --top $(DESIGN_NAME) > $(BUILD_DIR)/pad_fault/result.txt || status=$$?; \
+	  tail -1 $(BUILD_DIR)/pad_fault/result.txt; test $$status -eq 1 && grep -q '^PADS FAIL' $(BUILD_DIR)/pad_fault/result.txt
 
 # ----------------------------------------------------------------------------
 # Pad list and board timing sheet
@@ -232,7 +295,8 @@ em-check: $(BUILD_DIR)/14_final.def flow/em_check.py
 	python3 flow/em_check.py $(BUILD_DIR)/signoff_full/ir --def $(BUILD_DIR)/14_final.def \
 	  | tee $(BUILD_DIR)/reports/em_check.txt
 
-# Every current times 100 must fail with the status of an excess, on a layer clean today
+# Every current times 100 must fail with the status of an excess, on a layer
+# clean today and on both supply pads
 em-check-fault: $(BUILD_DIR)/14_final.def flow/em_check.py
 	mkdir -p $(BUILD_DIR)/em_fault/ir
 	for net in VDD VSS; do \
@@ -243,6 +307,8 @@ em-check-fault: $(BUILD_DIR)/14_final.def flow/em_check.py
 	status=0; python3 flow/em_check.py $(BUILD_DIR)/em_fault/ir --def $(BUILD_DIR)/14_final.def \
 	  > $(BUILD_DIR)/em_fault/result.txt || status=$$?; tail -1 $(BUILD_DIR)/em_fault/result.txt; test $$status -eq 1
 	grep -Eq '^em net=VDD layer=TopMetal2 kind=metal .* over=[1-9]' $(BUILD_DIR)/em_fault/result.txt
+	grep -Eq '^pad  net=VDD cell=.* over=[1-9]' $(BUILD_DIR)/em_fault/result.txt
+	grep -Eq '^pad  net=VSS cell=.* over=[1-9]' $(BUILD_DIR)/em_fault/result.txt
 
 # Insertion, skew, memory lead and hold-buffer share of a stage, at both
 # corners, against the specification's clock tree targets
@@ -266,7 +332,7 @@ signoff-full: $(FINAL_GDS)
 # Every level from a clean checkout to GDS, the sign-off command and the
 # project's own checks
 signoff: signoff-full xcheck check-floorplan tm2-spacing tm2-spacing-fault clock-report board-timing \
-         scan-shift scan-shift-fault em-check em-check-fault
+         scan-shift scan-shift-fault em-check em-check-fault views views-check views-check-fault pad-check pad-check-fault
 
 # The test command of the README, run by .ci/run
 ci: model-test xcheck signoff-function place check-floorplan signoff-early

@@ -1,61 +1,202 @@
+#!/usr/bin/env python3
 # ============================================================================
-# fill.py  Tiled Activ and GatPoly fill outside the cells
+# fill.py  Metal1 to Metal5, Activ and GatPoly fill
 # ============================================================================
 
-import pya
+import argparse
+import multiprocessing
+import time
 
-layout = pya.Layout()
-layout.read(input)
+import klayout.db as db
+
+parser = argparse.ArgumentParser(description="Metal1 to Metal5, Activ and GatPoly fill inside the seal ring")
+parser.add_argument("input")
+parser.add_argument("output")
+parser.add_argument("--threads", type=int, default=4)
+arguments = parser.parse_args()
+start = time.time()
+
+layout = db.Layout()
+layout.read(arguments.input)
 top = layout.top_cell()
 dbu = layout.dbu
-
-ACTIV_FILL = layout.layer(1, 22)
-GATPOLY_FILL = layout.layer(5, 22)
-EDGE_SEAL = layout.layer(39, 0)
 
 
 def um(value):
     return int(round(value / dbu))
 
 
+def shapes(pairs, box=None):
+    region = db.Region()
+    for layer, datatype in pairs:
+        index = layout.find_layer(layer, datatype)
+        if index is None:
+            continue
+        if box is None:
+            region.insert(top.begin_shapes_rec(index))
+        else:
+            region.insert(db.RecursiveShapeIterator(layout, top, index, box, False))
+    return region
+
+
 # ----------------------------------------------------------------------------
-# Area open to fill
+# Rules
 # ----------------------------------------------------------------------------
 
-# Inside the seal ring and 5 um clear of it, and 1.2 um from every instance
-# (cells, fill cells, memories and pads, not metal fill or vias), which covers the fill rules'
-# spacings to Activ, poly, contacts and wells. The top cell itself holds no
-# device layer, so the instances' outlines are the whole keep-out.
-inside = pya.Region(top.begin_shapes_rec(EDGE_SEAL)).merged().holes().sized(-um(5.0))
-instances = pya.Region()
+METAL_TO_DRAWN   = 0.42    # MFil.c
+METAL_TO_TRANS   = 1.0     # MFil.d
+METAL_WIDTH      = 1.0     # MFil.a1
+METAL_SPACE      = 0.42    # MFil.b
+METAL_PITCH      = 5.0     # MFil.a2 is 5.0
+METAL_GAP        = 1.2
+METAL_SQUARE     = 3.0
+
+FEOL_SEAL_MARGIN = 5.0
+FEOL_CELL_MARGIN = 1.8
+FEOL_SPACE       = 0.8     # GFil.c, above AFil.b
+
+# ----------------------------------------------------------------------------
+# Areas
+# ----------------------------------------------------------------------------
+
+inside = shapes([(39, 0)]).merged().holes().merged()
+die = top.bbox()
+
+# Cells, pads and memories, without the kit's fill cells and the seal ring
+instances = db.Region()
+memories = db.Region()
 for instance in top.each_inst():
     name = layout.cell(instance.cell_index).name
     if name.endswith("FILL_CELL") or name.startswith("VIA") or "sealring" in name.lower():
         continue
     instances.insert(instance.bbox())
-open_area = inside - instances.sized(um(1.2))
+    if name.startswith("RM_IHPSG13_"):
+        memories.insert(instance.bbox())
+instances.merge()
 
 # ----------------------------------------------------------------------------
-# Fill tile
+# Metal1 to Metal5
 # ----------------------------------------------------------------------------
 
-# One Activ square and one poly bar, 1.1 apart, on a 6.6 x 8.0 um pitch
-tile = layout.create_cell("kinneret_fill_tile")
-tile.shapes(ACTIV_FILL).insert(pya.Box(0, 0, um(3.4), um(3.4)))
-tile.shapes(GATPOLY_FILL).insert(pya.Box(0, um(4.5), um(5.0), um(5.9)))
-tile_box = pya.Box(0, 0, um(6.6), um(8.0))
+# The memories' layouts fill Metal1 to Metal4 to 37-48% and their abstracts
+# block those layers, so only Metal5 is filled over them
+METALS = [
+    ("Metal1", 8,  True),
+    ("Metal2", 10, True),
+    ("Metal3", 30, True),
+    ("Metal4", 50, True),
+    ("Metal5", 67, False),
+]
+TILE = 200.0
+blockers = shapes([(26, 0)]).sized(um(METAL_TO_TRANS)) + shapes([(160, 0)])
 
-top.fill_region(open_area, tile.cell_index(), tile_box, pya.Point(0, 0))
 
-# Fill stays as plain shapes of the top cell, with no cell of its own
-placed = [instance for instance in top.each_inst() if instance.cell_index == tile.cell_index()]
-for instance in placed:
-    for layer in (ACTIV_FILL, GATPOLY_FILL):
-        for shape in tile.shapes(layer).each():
-            for transform in instance.cell_inst.each_trans():
-                top.shapes(layer).insert(shape.box.transformed(transform))
-    instance.delete()
-layout.delete_cell(tile.cell_index())
-print(f"fill: {len(placed)} tiles")
+# Every cell of a fixed 5 um grid takes one shape. A cell that lies wholly
+# in the free area gets a 3.0 um square (36%). A cell that is only partly free
+# is filled to the free area's own outline, so that the short gaps between
+# routes in the core count. Cells are 1.2 um apart, which holds Metal5 under
+# its 60% global limit over the memories and the ring, and tiles end on
+# these gaps, so no shape crosses a tile.
+def metal_tile(task):
+    layer, over_memories, box = task
+    context = box.enlarged(um(2.0), um(2.0))
+    blocked = shapes([(layer, 0), (layer, 2)], context).sized(um(METAL_TO_DRAWN))
+    blocked += shapes([(layer, 23)], context) + (blockers & db.Region(context))
+    if over_memories:
+        blocked += memories & db.Region(context)
+    free = (inside & db.Region(box)) - blocked
+    if free.is_empty():
+        return []
 
-layout.write(output)
+    cells = db.Region()
+    gap = um(METAL_GAP / 2)
+    pitch = um(METAL_PITCH)
+    for x in range(box.left, box.right, pitch):
+        for y in range(box.bottom, box.top, pitch):
+            cells.insert(db.Box(x + gap, y + gap, x + pitch - gap, y + pitch - gap))
+    cells = cells.interacting(free)
+    whole = cells.inside(free)
+    squares = whole.sized(-um((METAL_PITCH - METAL_GAP - METAL_SQUARE) / 2))
+
+    # Opening by just under half the width keeps every part at least 1.0 um
+    # wide, since all edges lie on the 5 nm grid. Sizing grows past the
+    # corner cells' 45 degree edges, so the parts are cut back to the free
+    # area and only rectilinear ones are kept.
+    half = um(METAL_WIDTH / 2) - 2
+    parts = ((cells - whole) & free).sized(-half).sized(half) & free
+    parts = parts.rectilinear()
+
+    # Drop whatever still breaks a fill rule (necks cut by the opening)
+    result = squares + parts
+    bad = result.width_check(um(METAL_WIDTH)).polygons(1) + result.space_check(um(METAL_SPACE)).polygons(1)
+    bad += result.grid_check(um(0.005), um(0.005)).polygons(1)
+    if not bad.is_empty():
+        result -= result.interacting(bad)
+    return [str(polygon) for polygon in result.each()]
+
+
+tasks = []
+for name, layer, over_memories in METALS:
+    for x in range(die.left, die.right, um(TILE)):
+        for y in range(die.bottom, die.top, um(TILE)):
+            tasks.append((layer, over_memories, db.Box(x, y, x + um(TILE), y + um(TILE))))
+
+with multiprocessing.get_context("fork").Pool(arguments.threads) as pool:
+    results = pool.map(metal_tile, tasks, chunksize=1)
+
+for (layer, over_memories, box), polygons in zip(tasks, results):
+    target = top.shapes(layout.layer(layer, 22))
+    for text in polygons:
+        target.insert(db.Polygon.from_s(text))
+for name, layer, over_memories in METALS:
+    count = top.shapes(layout.layer(layer, 22)).size()
+    print(f"fill: {name} {count} shapes")
+print(f"fill: metal done after {time.time() - start:.0f} s")
+
+# ----------------------------------------------------------------------------
+# Activ and GatPoly
+# ----------------------------------------------------------------------------
+
+# Device layers stay off every cell, so the fill goes only into the channels,
+# halos and the ring between core and pads. The margin to the instances
+# covers their NWell, which reaches 0.62 um past the pad cells' outline,
+# plus GFil.e (1.1 um).
+open_area = inside.sized(-um(FEOL_SEAL_MARGIN)) - instances.sized(um(FEOL_CELL_MARGIN))
+
+ACTIV_FILL = layout.layer(1, 22)
+GATPOLY_FILL = layout.layer(5, 22)
+
+# Tiles, largest first: a GatPoly square beside an Activ bar, then either
+# alone for the strips that the pair does not fit
+TILES = [
+    [(GATPOLY_FILL, db.DBox(0, 0, 4.8, 4.8)), (ACTIV_FILL, db.DBox(5.4, 0, 8.8, 4.8))],
+    [(GATPOLY_FILL, db.DBox(0, 0, 4.8, 4.8))],
+    [(ACTIV_FILL, db.DBox(0, 0, 3.4, 3.4))],
+    [(GATPOLY_FILL, db.DBox(0, 0, 4.8, 1.4))],
+    [(ACTIV_FILL, db.DBox(0, 0, 1.4, 1.4))],
+]
+
+remaining = open_area
+for number, tile in enumerate(TILES):
+    cell = layout.create_cell(f"kinneret_fill_tile_{number}")
+    for index, box in tile:
+        cell.shapes(index).insert(box)
+    extent = cell.bbox()
+    scratch = layout.create_cell("kinneret_fill_scratch")
+    left = db.Region()
+    step = um(FEOL_SPACE)
+    scratch.fill_region(remaining, cell.cell_index(), extent,
+                        db.Vector(extent.width() + step, 0), db.Vector(0, extent.height() + step),
+                        None, left, db.Vector(step, step), None)
+    for index, box in tile:
+        placed = db.Region()
+        placed.insert(scratch.begin_shapes_rec(index))
+        top.shapes(index).insert(placed)
+    layout.delete_cell(scratch.cell_index())
+    layout.delete_cell(cell.cell_index())
+    remaining = left
+
+print(f"fill: Activ {top.shapes(ACTIV_FILL).size()} and GatPoly {top.shapes(GATPOLY_FILL).size()} shapes")
+
+layout.write(arguments.output)
+print(f"fill: done after {time.time() - start:.0f} s")

@@ -87,6 +87,7 @@ patch   = "tests/faults/floorplan_narrow_channel.patch"
 command = "make check-floorplan NUM_CORES=8"
 says    = "FLOORPLAN FAIL"
 
+
 # Clock-domain crossings, functional mode
 [[crossing]]
 scheme = "synchroniser"
