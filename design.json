@@ -77,9 +77,9 @@
       "+test=spi",
       "+test=chip_reset",
       "+test=soft_reset",
-      "+test=overrun",
-      "+test=time_mark",
-      "+test=scheduler"
+      "+test=time_mark+overrun +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=time_mark+scheduler +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=time_mark+drift"
     ]
   },
   "spec": "doc/spec.rst",

@@ -73,9 +73,10 @@ left as it is.
 ==== ============================================ ====== ================================================== ========================================
 No.  Failing case                                 Sev.   Fix                                                Cover
 ==== ============================================ ====== ================================================== ========================================
-S1   the two front-ends' windows drift apart, and high   enable and front-end select in scheduler           run workload (fe1 offset in phase from
-     one pass of 48 visits per window makes fe0          registers, windows served in order of arrival, a   fe0): passes; no run yet with the two
-     overrun at about 560 cycles                         pass per front-end window                          front-end clocks at different rates
+S1   the two front-ends' windows drift apart, and high   enable and front-end select in scheduler           runs workload (fe1 offset in phase from
+     one pass of 48 visits per window makes fe0          registers, windows served in order of arrival, a   fe0) and time_mark+drift (clocks 262
+     overrun at about 560 cycles                         pass per front-end window                          and 1,375 ppm apart, the second sliding
+                                                                                                            the windows 1.23 window periods): pass
 S2   a dump that lands during a host read of the  medium record copied to a read buffer at word 0, pending  runs workload and dump_all: pass
      same record gives a mixed record                    cleared at word 9 unless a newer record arrived
 S3   the measurement snapshot has no storage and  medium one 96-bit snapshot word per channel at state      run snapshot: passes
@@ -106,3 +107,77 @@ S10  two passes whose last channels are disabled  low    none: each CHANNEL_CONF
      release timer, so the second pass's release         (150 core cycles) apart, so no second timer can
      is lost and its front-end stalls                    start while the first runs
 ==== ============================================ ====== ================================================== ========================================
+
+4 Testbench findings
+====================
+
+The faults found in the testbench itself are listed in the following table.
+Neither needed a change to the RTL.
+
+==== ============================================ ================================================== ========================================
+No.  Failing case                                 Fix                                                Cover
+==== ============================================ ================================================== ========================================
+T1   run time_mark from a random start (Verilator the first chip reset of a run holds test_mode high run time_mark+drift from a start of
+     seed 2) read TM_IN_WINDOW 0x0060_005F for    while rst_n falls, so that every derived reset is  zeros, runs time_mark+overrun and
+     0x005F_005F. fe1_release_q started at 0, so  rst_n itself and falls with it                     time_mark+scheduler from random starts 2
+     fe1_core_rst_n never fell, and with fe1_clk                                                     and 3: pass. Twelve random starts of
+     stopped the fe1 FIFO write pointer kept its                                                     time_mark alone, outside sign-off, pass
+     start value (0x1E). The read side took 30
+     samples that were never written, and the fe1
+     window counter ran a window ahead. In
+     silicon a low reset clears its flops without
+     an edge, so only the simulation failed.
+T2   a tm_in edge in the first sample of a window the edge is held until both front-ends are at      by reasoning, not seen failing
+     is counted in the earlier window, because    least three samples into their windows
+     the window counters trail the pins by about
+     1.5 samples
+==== ============================================ ================================================== ========================================
+
+5 Mutants
+=========
+
+The sign-off mutant check on the frozen RTL with the testbench of section 4
+caught 28 of the 30 mutants drawn over all modules, after mutant 11 was
+replaced as proved equivalent, and 19 of the 20 in control logic. The three
+that survived before are caught by the runs in the following table.
+
+====== ================================================ ================================================================
+Mutant Change                                           Run that fails, and why
+====== ================================================ ================================================================
+14     u_fe1_window.u_half0.samples_q never reset       soft_reset: FE1_RESET lands in the fe1 pass of window 2 in two
+                                                        runs whose window 2 samples differ. The last visit named before
+                                                        the reset reads all its samples after it, and its W3 to W7
+                                                        differ between the runs when the half keeps its samples.
+15     second stage of the fe0 write-pointer            time_mark+overrun: in test_mode, rst_n with clk stopped leaves
+       synchronizer, bit 3, never reset                 the stage at 1, the read side runs a lap (32 samples) ahead,
+                                                        and WINDOW reads 3 fe0 windows where 175 samples make 2.
+16     test enable of read-buffer word 2's clock gate   time_mark+overrun: with scan_en high a record burst returns
+       stuck at 0                                       word 2 itself, where every open gate returns word 9.
+====== ================================================ ================================================================
+
+The two survivors of all modules and the one of control logic are given in
+the following table with the reason that no run shows them.
+
+====== ================================================ ================================================================
+Mutant Change                                           Reason
+====== ================================================ ================================================================
+6      u_state_access.slot_channel never reset          every reader is qualified by slot_valid, which is reset and
+                                                        loaded on the same edge as slot_channel, so the stale value
+                                                        reaches only the address of an idle memory port. By reasoning.
+8      bit 2 of the shifted value stuck at 0 in the     clearing bit 2 lowers a value by 4, which moves it below -32,768
+       compare against -32,768 of the dump saturation   only from -32,768 to -32,765, and none of these has bit 2 set.
+                                                        By reasoning.
+108    '!host_memory_busy' stuck at 1 in write_start    shows at the pins when a record write starts inside a host copy
+       (control)                                        of a record, which no run times. The control bar (14 of 20) is
+                                                        met without it.
+====== ================================================ ================================================================
+
+The read-buffer check of mutant 16 needs flops that keep their functional
+inputs under scan_en, which holds for the RTL and the synthesized netlist. In
+the final netlist scan_en also selects the scan inputs, so the run first
+drives ones and then zeros through the chains with test_mode and scan_en high
+and checks that both reach scan_out. Where they do, the read-buffer check is
+left out and the run says so. Simulated outside sign-off on the netlists of
+run R3, the run found no chain in the synthesized netlist and passed the
+read-buffer check, and found four chains in the final netlist, each passing
+ones and zeros.

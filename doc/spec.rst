@@ -420,6 +420,16 @@ The front-end and SPI clocks are unrelated to clk and to each other. The only
 falling-edge flops are the MISO shifter's, and the only clock gates are the two
 per sample window (one per half), whose test enable is scan_en.
 
+Each front-end clock must stay within +-100 ppm of 16.368 MHz, the tolerance of
+a crystal reference. The two front-ends may run from separate references, so
+their windows slide against each other by up to 200 ppm, and every phase
+between the two window boundaries occurs within 5,000 windows (20 ms). The
+testbench run time_mark+drift streams the epochs case with fe0 at +131.0 ppm
+and fe1 at -131.0 ppm, and the workload case with fe0 at -687.5 ppm and fe1
+at +687.5 ppm. Over the second the fe1 windows slide 1.23 window periods
+against those of fe0. In both cases every record matched the reference model,
+and neither a FIFO nor a dump record overran.
+
 7.2 Resets
 ----------
 

@@ -97,6 +97,7 @@ module kinneret_tb;
   real     clk_period     = 8.51;
   real     spi_period     = 40.0;
   real     watchdog_ns    = 1.0e6;
+  realtime test_start     = 0.0;
   int      seed           = 1;
   longint  cycle          = 0;
   int      failures       = 0;
@@ -123,7 +124,7 @@ module kinneret_tb;
   initial begin
     forever begin
       #(10000.0);
-      if ($realtime > watchdog_ns) fail($sformatf("watchdog after %0.0f ns", watchdog_ns));
+      if ($realtime - test_start > watchdog_ns) fail($sformatf("watchdog after %0.0f ns", watchdog_ns));
     end
   end
 
@@ -181,10 +182,12 @@ module kinneret_tb;
   end
 
   // Scan inputs move freely, since nothing may depend on them in functional mode
+  bit scan_hold = 1'b0;
+
   initial begin
     forever begin
       #(97.0);
-      scan_in = 4'($urandom);
+      if (!scan_hold) scan_in = 4'($urandom);
     end
   end
 
@@ -202,12 +205,20 @@ module kinneret_tb;
   endtask
 
   // The SPI flops are cleared only by a reset edge, so the first call gives rst_n a falling
-  // edge and spi_csn a rising edge after time zero.
+  // edge and spi_csn a rising edge after time zero. A derived reset flop that starts at 0
+  // would never fall, and the front-end flops behind it would keep their start values with
+  // their clocks stopped, so test_mode is held high across that edge, which makes every
+  // derived reset rst_n itself. No clock edge falls inside it.
   task automatic chip_reset(input real low_ns);
     if ($realtime == 0.0) begin
-      rst_n   = 1'b1;
-      spi_csn = 1'b0;
+      rst_n     = 1'b1;
+      spi_csn   = 1'b0;
+      test_mode = 1'b1;
       #(1.0);
+      spi_csn = 1'b1;
+      rst_n   = 1'b0;
+      #(1.0);
+      test_mode = 1'b0;
     end
     spi_csn = 1'b1;
     rst_n   = 1'b0;
@@ -352,23 +363,49 @@ module kinneret_tb;
     end
   endtask
 
-  task automatic spi_write(input logic [15:0] addr, input int n);
+  // Write and read frames run in one process, so that a call site holds a request and
+  // no copy of the shifting loops, which keeps the compiled bench small
+  localparam int FRAME_WRITE = 0;
+  localparam int FRAME_READ  = 1;
+
+  int          frame_kind    = FRAME_WRITE;
+  logic [15:0] frame_address = 16'h0;
+  int          frame_words   = 0;
+  event        frame_go;
+  event        frame_done;
+
+  initial begin
     logic [31:0] unused;
-    spi_begin();
-    spi_shift(32'h02, 8, 1'b1, unused);
-    spi_shift({16'h0, addr}, 16, 1'b1, unused);
-    for (int w = 0; w < n; w++) spi_shift(wbuf[w], 32, 1'b1, unused);
-    spi_end();
+    forever begin
+      @(frame_go);
+      spi_begin();
+      spi_shift(frame_kind == FRAME_WRITE ? 32'h02 : 32'h03, 8, 1'b1, unused);
+      spi_shift({16'h0, frame_address}, 16, 1'b1, unused);
+      if (frame_kind == FRAME_WRITE) begin
+        for (int w = 0; w < frame_words; w++) spi_shift(wbuf[w], 32, 1'b1, unused);
+      end else begin
+        spi_shift($urandom, 8, 1'b1, unused);
+        for (int w = 0; w < frame_words; w++) spi_shift($urandom, 32, 1'b0, rbuf[w]);
+      end
+      spi_end();
+      ->frame_done;
+    end
+  end
+
+  task automatic spi_frame(input int kind, input logic [15:0] addr, input int n);
+    frame_kind    = kind;
+    frame_address = addr;
+    frame_words   = n;
+    ->frame_go;
+    @(frame_done);
+  endtask
+
+  task automatic spi_write(input logic [15:0] addr, input int n);
+    spi_frame(FRAME_WRITE, addr, n);
   endtask
 
   task automatic spi_read(input logic [15:0] addr, input int n);
-    logic [31:0] unused;
-    spi_begin();
-    spi_shift(32'h03, 8, 1'b1, unused);
-    spi_shift({16'h0, addr}, 16, 1'b1, unused);
-    spi_shift($urandom, 8, 1'b1, unused);
-    for (int w = 0; w < n; w++) spi_shift($urandom, 32, 1'b0, rbuf[w]);
-    spi_end();
+    spi_frame(FRAME_READ, addr, n);
   endtask
 
   task automatic wr(input logic [15:0] addr, input logic [31:0] data);
@@ -714,6 +751,8 @@ module kinneret_tb;
   localparam real FE_PERIOD = 61.09;
   localparam real FE_OFFSET = 23.3;
 
+  real case_period [2] = '{FE_PERIOD, FE_PERIOD};
+
   // Per-test work inside the host loop, kept short when nothing is due
   bit     hook_busy = 1'b0;
 
@@ -773,6 +812,13 @@ module kinneret_tb;
     end
   endtask
 
+  // The window counters trail the pins by about 1.5 samples, so a tm_in edge just after a
+  // window boundary would be counted in the earlier window. The edge waits until both
+  // running front-ends are at least three samples into their windows.
+  task automatic clear_of_boundary();
+    while ((fe_run[0] && fe_count[0] % 64 < 3) || (fe_run[1] && fe_count[1] % 64 < 3)) #(FE_PERIOD / 4.0);
+  endtask
+
   task automatic pulse_tm_in(input int cycles);
     tm_in = 1'b1;
     wait_cycles(cycles);
@@ -817,6 +863,7 @@ module kinneret_tb;
     logic [31:0] tm_window;
     bit busy;
     if (by_tm_in) begin
+      clear_of_boundary();
       win[0] = fe_count[0] / 64;
       win[1] = fe_count[1] / 64;
       tm_window = {16'(win[1]), 16'(win[0])};
@@ -1159,11 +1206,12 @@ module kinneret_tb;
       if (cfg_init[c][0]) c1 = c;
     end
     if (c0 < 0) fail($sformatf("case %s enables no channel", case_name));
+    records_read = 0;
     apply_setup();
     check_setup(c0, c1);
     set_irq_enable(3'b001);
-    fe_period[0] = FE_PERIOD;
-    fe_period[1] = FE_PERIOD;
+    fe_period[0] = case_period[0];
+    fe_period[1] = case_period[1];
     fe_start(FE_CASE, pad_count(fe_case_n[0]), pad_count(fe_case_n[1]), FE_OFFSET);
     stream_loop();
     drain_records();
@@ -1215,6 +1263,32 @@ module kinneret_tb;
     run_loaded_case();
     $display("%0d snapshots checked", snap_step);
     if (snap_step < 1) fail("no snapshot was taken during the stream");
+  endtask
+
+  // ==========================================================================
+  // Front-end clocks at different rates
+  // ==========================================================================
+  // Half periods fall on the 1 ps grid, so the rates are 61.090 ns +- 131.0 ppm (the
+  // nearest outside the +-100 ppm tolerance) and +- 687.5 ppm, with which the fe1
+  // windows slide 1.23 window periods against fe0's over the workload case.
+  task automatic test_drift();
+    watchdog_ns = 60.0e6;
+    drift_case("epochs", 61.098, 61.082, 0.0);
+    drift_case("workload", 61.048, 61.132, 1.0);
+  endtask
+
+  task automatic drift_case(input string name, input real period0, input real period1, input real slide_min);
+    real slide;
+    fe_stop();
+    chip_reset(300.0);
+    load_case(name);
+    case_period = '{period0, period1};
+    slide = real'(fe_case_n[0]) * (period1 - period0) / (64.0 * period0);
+    $display("case %s with fe0 at %0.3f ns (%0.1f ppm) and fe1 at %0.3f ns (%0.1f ppm): fe1 windows slide %0.3f fe0 window periods",
+             name, period0, 1.0e6 * (period0 / FE_PERIOD - 1.0), period1, 1.0e6 * (period1 / FE_PERIOD - 1.0), slide);
+    if ((slide < 0.0 ? -slide : slide) < slide_min) fail($sformatf("fe1 windows slide only %0.3f window periods", slide));
+    run_loaded_case();
+    case_period = '{FE_PERIOD, FE_PERIOD};
   endtask
 
   // ==========================================================================
@@ -1772,6 +1846,9 @@ module kinneret_tb;
     clear_config();
     load_case("reset");
     run_cut_case();
+
+    // FE1_RESET inside the fe1 pass of window 2, twice with different samples in it
+    cut_fe1_twice();
   endtask
 
   task automatic run_loaded_case_partial();
@@ -1974,6 +2051,95 @@ module kinneret_tb;
   endtask
 
   // ==========================================================================
+  // Front-end 1 reset inside its own pass, twice
+  // ==========================================================================
+  localparam int TWICE_FIRST  = 20;
+  localparam int TWICE_COUNT  = 8;
+  localparam int TWICE_WINDOW = 2;
+
+  logic [3:0] twice_samples [2][0:64 * (TWICE_WINDOW + 1) + 1];
+
+  // Visits read lane-cycle m in visit cycle 5 + m, and the next visit is named 8 cycles
+  // after the last one, so the last visit named before the reset reads all of its
+  // samples from the cleared half. The two runs differ only in the samples of the cut
+  // window (window 2, the first half again), so that visit must leave the same
+  // accumulators (W3 to W7) in both.
+  task automatic cut_fe1_twice();
+    logic [95:0] words [2][5];
+    bit          visited [2][TWICE_COUNT];
+    int          last [2];
+    int          n;
+    bit          seen;
+    n = 64 * (TWICE_WINDOW + 1) + 2;
+    for (int k = 0; k < n; k++) begin
+      twice_samples[0][k] = 4'($urandom);
+      twice_samples[1][k] = (k >= 64 * TWICE_WINDOW && k < 64 * (TWICE_WINDOW + 1)) ? ~twice_samples[0][k] : twice_samples[0][k];
+    end
+    for (int c = TWICE_FIRST; c < TWICE_FIRST + TWICE_COUNT; c++) begin
+      filler_channel(c);
+      for (int w = 3; w < 8; w++) st_init[c][w] = '0;
+    end
+
+    for (int run = 0; run < 2; run++) begin
+      fe_stop();
+      soft_reset(3'b111);
+      clear_config();
+      for (int c = TWICE_FIRST; c < TWICE_FIRST + TWICE_COUNT; c++) begin
+        for (int w = 0; w < 8; w++) begin
+          wbuf[4 * w]     = st_init[c][w][31:0];
+          wbuf[4 * w + 1] = st_init[c][w][63:32];
+          wbuf[4 * w + 2] = st_init[c][w][95:64];
+          wbuf[4 * w + 3] = 32'h0;
+        end
+        spi_write(A_STATE + 16'(32 * c), 32);
+        cfg_init[c] = 2'b11;
+      end
+      for (int k = 0; k < TWICE_COUNT; k++) wbuf[k] = 32'h3;
+      spi_write(A_CONFIG + 16'(TWICE_FIRST), TWICE_COUNT);
+      for (int k = 0; k < n; k++) fe1_mem[k] = twice_samples[run][k];
+      fe_case_n[1] = n;
+      settle();
+      fe_period[1] = FE_PERIOD;
+      fe_start(FE_CASE, -1, n, 0.0);
+
+      // As in the fe0 cuts, this lands the reset about 300 ns into the pass
+      fe_wait_count(1, 64 * TWICE_WINDOW + 27);
+      #(86.0 + 300.0);
+      wr(A_CONTROL, 32'h4);
+      wait_cycles(40);
+      rd_expect(A_CONTROL, 32'h0, "CONTROL once FE1_RESET in a pass has ended");
+      wait (!fe_active[1]);
+      wait_cycles(300);
+      clear_config();
+
+      last[run] = -1;
+      seen      = 1'b1;
+      for (int c = TWICE_FIRST; c < TWICE_FIRST + TWICE_COUNT; c++) begin
+        cut_visited(c, TWICE_WINDOW, visited[run][c - TWICE_FIRST]);
+        if (visited[run][c - TWICE_FIRST] && !seen)
+          fail($sformatf("channel %0d visited by the cut fe1 pass after a channel before it was not", c));
+        seen = visited[run][c - TWICE_FIRST];
+        if (seen) last[run] = c;
+      end
+      if (last[run] < 0 || seen) fail($sformatf("FE1_RESET missed the pass of fe1 window %0d (last visited %0d)", TWICE_WINDOW, last[run]));
+      for (int w = 3; w < 8; w++) begin
+        spi_read(A_STATE + 16'(32 * last[run] + 4 * w), 3);
+        words[run][w - 3] = {rbuf[2], rbuf[1], rbuf[0]};
+      end
+    end
+
+    for (int k = 0; k < TWICE_COUNT; k++)
+      if (visited[1][k] != visited[0][k]) fail("the two cut fe1 passes visited different channels");
+    for (int w = 3; w < 8; w++)
+      if (words[1][w - 3] !== words[0][w - 3])
+        fail($sformatf("channel %0d W%0d after a visit cut by FE1_RESET depends on the cleared samples: %h, then %h",
+                       last[0], w, words[0][w - 3], words[1][w - 3]));
+    $display("FE1_RESET in the fe1 pass: channels %0d to %0d visited, channel %0d read a cleared half in both runs",
+             TWICE_FIRST, last[0], last[0]);
+    for (int c = TWICE_FIRST; c < TWICE_FIRST + TWICE_COUNT; c++) cfg_init[c] = 2'b00;
+  endtask
+
+  // ==========================================================================
   // Overruns
   // ==========================================================================
   task automatic test_overrun();
@@ -2117,6 +2283,7 @@ module kinneret_tb;
     err_allowed = 1'b0;
     rd_expect(A_STATUS, 32'h0, "STATUS after clearing DUMP_OVERRUN");
     spi_read(A_DUMP + 16'd50, 10);
+    for (int i = 0; i < 10; i++) kept_record[i] = rbuf[i];
     rd_expect(A_PENDING0, 32'h0, "DUMP_PENDING0 after the record was read");
     rd_expect(A_PENDING0 + 16'd1, 32'h100, "DUMP_PENDING1 with its record unread");
     spi_read(A_DUMP + 16'd400, 10);
@@ -2124,9 +2291,69 @@ module kinneret_tb;
     if (irq !== 1'b0) fail("irq high after every record was read");
     irq_low = 1'b1;
     rd_expect(A_IRQ_STATUS, 32'h0, "IRQ_STATUS after every record was read");
+    scan_probe();
+    scan_enable_read(5);
     fe_stop();
     twin_overrun();
     test_mode_overrun();
+  endtask
+
+  // ==========================================================================
+  // scan_en in functional mode
+  // ==========================================================================
+  logic [31:0] kept_record [10];
+  bit          scan_chains = 1'b0;
+
+  // With test_mode and scan_en high a stitched netlist shifts scan_in to scan_out, while
+  // the RTL and the synthesized netlist tie scan_out low. The chains hold about 2,200
+  // flops each, so 4,000 shifts pass a level through any of them. Shifting sets the
+  // output flops at random, so the pin monitors rest until the chip reset after it.
+  task automatic scan_probe();
+    check_on    = 1'b0;
+    err_allowed = 1'b1;
+    irq_low     = 1'b0;
+    scan_hold   = 1'b1;
+    scan_in     = 4'hF;
+    test_mode   = 1'b1;
+    scan_en     = 1'b1;
+    wait_cycles(4000);
+    scan_chains = (scan_out === 4'hF);
+    if (scan_out !== 4'hF && scan_out !== 4'h0) fail($sformatf("scan_out %h after 4,000 shifts of ones", scan_out));
+    if (scan_chains) begin
+      scan_in = 4'h0;
+      wait_cycles(4000);
+      if (scan_out !== 4'h0) fail($sformatf("scan_out %h after 4,000 shifts of zeros", scan_out));
+    end
+    scan_en   = 1'b0;
+    test_mode = 1'b0;
+    scan_hold = 1'b0;
+    chip_reset(250.0);
+    err_allowed = 1'b0;
+    irq_low     = 1'b1;
+    if (scan_chains) $display("scan chains at scan_out: four, each passes ones and zeros");
+    else             $display("scan chains at scan_out: none");
+  endtask
+
+  // scan_en opens every clock gate, so the read buffer of the dump records takes the
+  // memory's output register in every cycle. A burst then returns word 0 from the memory
+  // and words 1 to 9 as word 9, the last that the copy read. Where chains are stitched,
+  // scan_en also selects the scan inputs, so the check is left to the RTL and the
+  // synthesized netlist.
+  task automatic scan_enable_read(input int c);
+    if (scan_chains) begin
+      $display("read buffer under scan_en not checked: scan_en shifts the stitched chains");
+      return;
+    end
+    if (kept_record[2] === kept_record[9]) fail($sformatf("channel %0d record words 2 and 9 are equal", c));
+    settle();
+    scan_en = 1'b1;
+    spi_read(A_DUMP + 16'(10 * c), 10);
+    scan_en = 1'b0;
+    expect_word("record word 0 with scan_en high", rbuf[0], kept_record[0]);
+    for (int i = 1; i < 10; i++) expect_word($sformatf("record word %0d with scan_en high", i), rbuf[i], kept_record[9]);
+    settle();
+    spi_read(A_DUMP + 16'(10 * c), 10);
+    for (int i = 0; i < 10; i++) expect_word($sformatf("record word %0d after scan_en", i), rbuf[i], kept_record[i]);
   endtask
 
   // Two channels with one state, fed the same constant samples: fe1 overruns in
@@ -2211,6 +2438,43 @@ module kinneret_tb;
     for (int c = 0; c < CHANNELS; c++) cfg_init[c] = 2'b00;
   endtask
 
+  // Exactly n rising clk edges from a stopped clock, which stops again after the last
+  task automatic clock_edges(input int n);
+    clk_stop = 1'b0;
+    repeat (n) @(posedge clk);
+    clk_stop = 1'b1;
+    #(2.0 * clk_period);
+  endtask
+
+  task automatic stopped_clock_reset();
+    clk_stop = 1'b1;
+    #(3.0 * clk_period);
+    rst_n = 1'b0;
+    #(250.0);
+    rst_n = 1'b1;
+    #(3.0 * clk_period);
+  endtask
+
+  // Samples of a test_mode stretch, counted once the mode has ended. After rst_n every
+  // clk edge from the second on writes one sample into each FIFO, so 176 edges leave
+  // 175 samples, which make two windows. The first stretch leaves the fe0 write pointer
+  // at 210, whose Gray code has bit 3 set in both synchronizer stages when the second
+  // rst_n comes, so a stage that rst_n failed to clear would show a phantom pointer
+  // and the read side would run a lap (32 samples) ahead into a third window.
+  task automatic test_mode_samples();
+    stopped_clock_reset();
+    shadow_reset();
+    clock_edges(211);
+    stopped_clock_reset();
+    clock_edges(176);
+    test_mode = 1'b0;
+    #(3.0 * clk_period);
+    clk_stop = 1'b0;
+    wait_cycles(200);
+    rd_expect(A_WINDOW, 32'h0002_0002, "WINDOW after 175 samples in test_mode");
+    rd_expect(A_STATUS, 32'h0, "STATUS after 175 samples in test_mode");
+  endtask
+
   // In test_mode every domain runs on clk, so stopped front-ends still deliver samples
   task automatic test_mode_overrun();
     int waited;
@@ -2263,8 +2527,8 @@ module kinneret_tb;
     #(3.0 * clk_period);
     clk_stop = 1'b0;
     wait_cycles(200);
+    test_mode_samples();
 
-    test_mode = 1'b0;
     wait_cycles(4);
     chip_reset(250.0);
     settle();
@@ -2418,6 +2682,39 @@ module kinneret_tb;
   // ==========================================================================
   // Main
   // ==========================================================================
+  string tests [$];
+  string part;
+
+  // Every test starts with chip_reset, so only the bench's own state is put back here
+  task automatic between_tests();
+    fe_stop();
+    test_mode      = 1'b0;
+    scan_en        = 1'b0;
+    clk_stop       = 1'b0;
+    tm_in          = 1'b0;
+    err_allowed    = 1'b0;
+    tm_out_allowed = 1'b0;
+    irq_low        = 1'b1;
+    overrun_ok     = 1'b0;
+    fail_fast      = 1'b1;
+    fe_swap        = 1'b0;
+    meas_on        = 1'b0;
+    hw_on          = 1'b0;
+    hammer_fe      = -1;
+    fe1_reset_due  = 1'b0;
+    snap_plan.delete();
+    snap_step      = 0;
+    case_period    = '{FE_PERIOD, FE_PERIOD};
+    tm_window_last = 32'h0;
+    partial_fe     = 1;
+    partial_at     = 64 * 6 + 30;
+    for (int f = 0; f < 2; f++) begin
+      fe_period[f] = FE_PERIOD;
+      fe_delay[f]  = 0.0;
+      fe_mode[f]   = FE_ZERO;
+    end
+  endtask
+
   initial begin
     for (int f = 0; f < 2; f++) begin
       fe_period[f]    = FE_PERIOD;
@@ -2443,21 +2740,39 @@ module kinneret_tb;
       fe_drive(1);
     join_none
 
-    case (test_name)
-      "workload":    test_workload();
-      "dump_all":    test_dump_all();
-      "codes":       test_case("codes");
-      "epochs":      test_case("epochs");
-      "snapshot":    test_snapshot();
-      "host_writes": test_host_writes("epochs");
-      "spi":         test_spi();
-      "chip_reset":  test_chip_reset();
-      "soft_reset":  test_soft_reset();
-      "overrun":     test_overrun();
-      "time_mark":   test_time_mark();
-      "scheduler":   test_scheduler();
-      default: fail({"unknown test ", test_name});
-    endcase
+    // Tests joined by '+' run one after the other in one run
+    tests = {};
+    part  = "";
+    foreach (test_name[i]) begin
+      if (test_name[i] == "+") begin
+        tests.push_back(part);
+        part = "";
+      end else begin
+        part = {part, test_name.substr(i, i)};
+      end
+    end
+    tests.push_back(part);
+    foreach (tests[t]) begin
+      if (t > 0) between_tests();
+      test_start = $realtime;
+      $display("test %s from %0.1f ns", tests[t], $realtime);
+      case (tests[t])
+        "workload":    test_workload();
+        "dump_all":    test_dump_all();
+        "codes":       test_case("codes");
+        "epochs":      test_case("epochs");
+        "snapshot":    test_snapshot();
+        "host_writes": test_host_writes("epochs");
+        "spi":         test_spi();
+        "chip_reset":  test_chip_reset();
+        "soft_reset":  test_soft_reset();
+        "overrun":     test_overrun();
+        "time_mark":   test_time_mark();
+        "scheduler":   test_scheduler();
+        "drift":       test_drift();
+        default: fail({"unknown test ", tests[t]});
+      endcase
+    end
 
     if (failures == 0) $display("BENCH PASS");
     $finish;
