@@ -20,7 +20,7 @@ SYNTH_DB = $(ORFS_OUT)/1_synth.odb
 
 .PHONY: all synth floorplan pads macros scan pdn global_place repair_timing \
         detail_place place picture clean ci model-test xcheck check-floorplan \
-        signoff-function signoff-early scan_chains cts shift_hold global_route detail_route eco \
+        signoff-function signoff-early scan_chains cts shift_hold global_route detail_route eco eco_2 \
         final route gds routed_picture views tm2-spacing clock-report signoff-full signoff \
         pad-list board-timing scan-shift scan-shift-fault em-check em-check-fault tm2-spacing-fault
 
@@ -67,7 +67,8 @@ $(eval $(call stage,11_shift_hold,$(BUILD_DIR)/11_cts.odb,shift_hold))
 $(eval $(call stage,12_global_route,$(BUILD_DIR)/11_shift_hold.odb,global_route))
 $(eval $(call stage,13_detail_route,$(BUILD_DIR)/12_global_route.odb,detail_route))
 $(eval $(call stage,13_eco,$(BUILD_DIR)/13_detail_route.odb,eco))
-$(eval $(call stage,14_final,$(BUILD_DIR)/13_eco.odb,final))
+$(eval $(call stage,13_eco_2,$(BUILD_DIR)/13_eco.odb,eco_2))
+$(eval $(call stage,14_final,$(BUILD_DIR)/13_eco_2.odb,final))
 
 floorplan:     $(BUILD_DIR)/2_floorplan.odb
 pads:          $(BUILD_DIR)/3_pads.odb
@@ -84,6 +85,7 @@ shift_hold:    $(BUILD_DIR)/11_shift_hold.odb
 global_route:  $(BUILD_DIR)/12_global_route.odb
 detail_route:  $(BUILD_DIR)/13_detail_route.odb
 eco:           $(BUILD_DIR)/13_eco.odb
+eco_2:         $(BUILD_DIR)/13_eco_2.odb
 final:         $(BUILD_DIR)/14_final.odb
 route:         final
 

@@ -3,7 +3,14 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] load.tcl]
-read_stage 13_detail_route
+
+# The second round repairs on the first round's routed database
+if {![info exists eco_round]} {
+  set eco_round 1
+}
+set eco_from [dict get {1 13_detail_route 2 13_eco} $eco_round]
+set eco_to   [dict get {1 13_eco 2 13_eco_2} $eco_round]
+read_stage $eco_from
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
@@ -18,10 +25,10 @@ hold_port_nets
 # extracted parasitics. New nets fall back to the wire estimate.
 define_process_corner -ext_model_index 0 X
 
-extract_corners 13_eco.before
+extract_corners $eco_to.before
 
 # Setup is read as sign-off reads it, with scan_en held low
-set report $build_dir/reports/13_eco
+set report $build_dir/reports/$eco_to
 set_case_analysis 0 [get_ports scan_en]
 report_worst_slack -max -digits 3
 report_tns -digits 3
@@ -46,13 +53,18 @@ global_route -start_incremental
 # Clock branches on extracted wires
 # ----------------------------------------------------------------------------
 
-# The tree was balanced on the placement estimate, and routing made its
-# long trunks faster than that: the clock gates' branches behind them
-# arrived up to 0.4 ns early at slow. One more round of branch moves works
-# on the extracted arrivals. Only connections change, and the router lays
-# the moved branches again below.
+# The tree was balanced on the placement estimate, and the routed clock
+# gates' branches came out 0.4 ns early or late at slow. The first round
+# moves branches on the extracted arrivals, and only connections change, so
+# the router lays the moved branches again below. The moved nets keep their
+# old parasitics through that round's repairs, so the second round moves
+# none and repairs on wires as routed. Moves in the second round as well
+# (78 at 0.25 ns, run R6) put hold delay cells on memory inputs and left
+# setup at -0.93 ns.
 source [file join [file dirname [info script]] clock_balance.tcl]
-balance_clock_branches clk slow 0.1
+if {$eco_round == 1} {
+  balance_clock_branches clk slow 0.1
+}
 
 # An input pad's output drives its net alone and the resizer does not
 # buffer it, so a pad output over its slew limit (test_mode, which also
@@ -61,6 +73,7 @@ sta::redirect_string_begin
 report_check_types -max_slew -violators
 set violators [sta::redirect_string_end]
 foreach {line pad} [regexp -all -inline {(u_pad_\S+\.u_cell)/p2c} $violators] {
+  if {[$block findInst ${pad}_output_buffer] ne "NULL"} continue
   set net [[[$block findInst $pad] findITerm p2c] getNet]
   set box [[$block findInst $pad] getBBox]
   set x [expr {min(max((([$box xMin] + [$box xMax]) / 2), [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax])}]
@@ -140,13 +153,13 @@ while {[check_antennas] && $rounds < 2} {
 check_antennas -report_file $report.antennas.rpt
 connect_supplies
 
-write_stage 13_eco
+write_stage $eco_to
 
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 
-extract_corners 13_eco.after
+extract_corners $eco_to.after
 set_case_analysis 0 [get_ports scan_en]
 report_worst_slack -max -digits 3
 report_tns -digits 3
