@@ -50,9 +50,12 @@ R8   an old accumulator value that arrives after  medium old values are read bef
                                                          post-epoch sum takes the restarted integration
 R9   LANES of 9 to 12 overflows the dump memory   medium channels min(6 LANES, 64), ring of 51 record slots run F6: 49,574 cells at LANES = 8, kept
                                                          above 51 channels, not built at LANES = 8          at 8 (specification, section 11)
-R10  early memory clocks break skew, and memory   medium memory clocks balanced with the flops, input hold  make clock-report on run R3: memories
-     input hold is still short by 0.5 ns                 fixed with delay cells                             0.08 ns ahead, hold met, skew 0.88 ns
-                                                                                                            at slow (over 0.6 ns, open)
+R10  early memory clocks break skew, and memory   medium memory clocks balanced with the flops, input hold  make clock-report on run R5: memories
+     input hold is still short by 0.5 ns                 fixed with delay cells                             0.19 ns (slow) and 0.08 ns (fast) ahead,
+                                                                                                            skew 0.96 ns at slow (over 0.6 ns,
+                                                                                                            open); sign-off on R7: hold met at every
+                                                                                                            corner, setup -0.82 ns with memory-input
+                                                                                                            hold cells on the worst path (open)
 R11  read registers pushed out of blocked pin     medium open pin channels with a placement region per      run T3: read slack +1.00 to +1.20 ns for
      channels lose 0.4 ns of read slack                  memory for its read registers                      every memory
 R12  an epoch on lane 0 drops 8 samples           low    an epoch on lane 0 is a lane-cycle boundary        run epochs: passes

@@ -39,8 +39,12 @@ The core ring on TopMetal1 and TopMetal2 is fed from the 9 VDD and 9 VSS pads
 the left and right sides, so the core supply pads of the top and bottom sides
 reach the core ring through the pad ring's rails. The memories' array supply
 (VDDARRAY) is joined to VDD on the die and has no pad of its own. Static IR
-drop is held to 3% (36 mV) per rail with the pads as the only sources, which
-has not been measured yet.
+drop is held to 3% (36 mV) per rail with the pads as the only sources. On
+run R5 it is 0.53% (6.4 mV) on VDD and 0.47% on VSS with the workload's
+activity, and the power is 82.58 mW at the typical corner. Both come from
+sign-off's whole run on R5, with activity from the workload run on the final
+netlist without cell delays, so the power leaves out glitch power and is an
+estimate, as is every figure that rests on the memories' abstract models.
 
 2.1 Supply pad rating
 ---------------------
@@ -99,7 +103,9 @@ Sign-off's static IR analysis feeds each net at six of the core ring's
 TopMetal2 stubs, three on the left side and three on the right. Each pad is
 charged with the whole current of the stub nearest it, also where two or
 three pads share a stub, as the pads of the top side do. The worst pad of
-each net on run R3 is given in the following table.
+each net on run R3 is given in the following table. On run R5 the worst pads
+are u_pad_vdd_r0 at 15.23 mA (0.017 of its rating) and u_pad_vss_l0 at
+14.98 mA (0.407).
 
 ==== ============ ======== ======== =====
 Net  Pad          Current  Rating   Ratio
@@ -270,58 +276,188 @@ made no ESD test of its own.
 9 Hand-off views
 ================
 
-``make views`` builds the hand-off views from the final database into
-build/flow/views, as listed in the following table. Each timing corner is
-written in a session of its own.
+``make views`` builds the hand-off views of kinneret_chip from the final
+database of a run into the views folder of its build. The abstract and the
+netlist are written in one OpenROAD session, and each timing corner and each
+mode in a session of its own. The views are listed in the following table.
 
-============================ ================================================
-File                         Content
-============================ ================================================
-kinneret_chip.gds            GDS with the kit's seal ring and fill
-kinneret_chip.lef            abstract of the die
-kinneret_chip.v              netlist of the final database
-kinneret_chip_slow.lib       timing model at the slow corner
-kinneret_chip_fast.lib       timing model at the fast corner
-kinneret_chip_slow.spef      extracted parasitics, slow corner
-kinneret_chip_fast.spef      extracted parasitics, fast corner
-kinneret_chip_func.sdc       functional mode constraints
-kinneret_chip_shift.sdc      scan shift mode constraints
-============================ ================================================
+======================= ========================= ================= ===
+File                    Target                    Corner or mode    Run
+======================= ========================= ================= ===
+kinneret_chip.gds       make gds, copied by views layout            R3
+kinneret_chip.lef       make views                layout            R3
+kinneret_chip.v         make views                all               R3
+kinneret_chip_slow.lib  make views                slow_1p08V_125C   R3
+kinneret_chip_typ.lib   make views                typ_1p20V_25C     R3
+kinneret_chip_fast.lib  make views                fast_1p32V_m40C   R3
+kinneret_chip_slow.spef make views                slow_1p08V_125C   R3
+kinneret_chip_typ.spef  make views                typ_1p20V_25C     R3
+kinneret_chip_fast.spef make views                fast_1p32V_m40C   R3
+kinneret_chip_func.sdc  make views                func              R3
+kinneret_chip_shift.sdc make views                shift             R3
+======================= ========================= ================= ===
 
-The pad list is written by ``make pad-list`` and the board timing sheet is
-measured by ``make board-timing``. The views of run R3 were built with the
-script of ``make views``, run directly in R3's build folder. Both SPEFs are
-extracted with the nominal rules, and the timing models are those of
-OpenROAD's write_timing_model, which were not checked against the flat
-timing.
+The GDS carries the kit's seal ring and the fill. The netlist holds every
+instance of the final database, the pad fillers, pad corners and bond pads
+too. These have no Liberty view, so a timer reports them as cells without
+timing, and OpenROAD links the netlist only against the kit's LEF.
+
+9.1 Timing models and parasitics
+--------------------------------
+
+Each corner reads the Liberty files in the following table. The
+standard-cell file is the ORFS platform's copy of the kit's Liberty, which
+the flow and sign-off read.
+
+====== ================================ ================================ ==================================
+Corner Standard cells                   Pads                             Memories
+====== ================================ ================================ ==================================
+slow   sg13g2_stdcell_slow_1p08V_125C   sg13g2_io_slow_1p08V_3p0V_125C   RM_IHPSG13_*_slow_1p08V_125C
+typ    sg13g2_stdcell_typ_1p20V_25C     sg13g2_io_typ_1p2V_3p3V_25C      RM_IHPSG13_*_typ_1p20V_25C
+fast   sg13g2_stdcell_fast_1p32V_m40C   sg13g2_io_fast_1p32V_3p6V_m40C   RM_IHPSG13_*_fast_1p32V_m55C
+====== ================================ ================================ ==================================
+
+The platform's standard-cell files are revision 0.1.3 of the kit's Liberty,
+and the kit's own libs.ref folder holds revision 0.1.4. The two do not time
+alike. Read with revision 0.1.4, R3's views give -0.558 ns of setup slack for
+clk at slow, against -0.393 ns, and -0.038 ns of hold slack for clk at fast,
+against +0.002 ns (functional mode only, the other modes were not timed so).
+The views must be timed with revision 0.1.3, the one sign-off used, until the
+design is signed off with the kit's current Liberty.
+
+The SPEF views hold the parasitics extracted with the kit's OpenRCX rules.
+The capacitance is scaled in each file's header (C_UNIT of 1.12 pF at slow,
+1 pF at typical and 0.88 pF at fast), as sign-off scales it. R3's SPEF views
+equal sign-off's parasitics apart from the date line. The SPEF views first
+written for R3 carried the nominal capacitance at both corners. Read back at
+slow, they put the clk group at +0.210 ns of setup slack against sign-off's
+-0.393 ns, so they must not be used.
+
+The Liberty views are OpenROAD's write_timing_model of each corner with the
+functional constraints. They were not compared with the flat timing, and the
+typical views are read by no check.
+
+9.2 Constraints
+---------------
+
+The SDC views are written by write_sdc from the mode's constraints, with
+scan_en held low in functional mode, as sign-off times it. They are flat.
+Every clock, delay, case value and exception is given on the ports, pins and
+cells of the netlist view, and the clocks are set propagated. The project's
+constraints source the sign-off tool's clock-arrival helper, but no
+constraint of either mode calls it, and the written SDC sources no file and
+calls no helper. It needs no file outside the views.
+
+The SDC views are written from the constraints of the checkout that runs
+``make views``, so they must be built from the commit of the release run.
+
+The views are timed with OpenSTA's on-chip variation, clock reconvergence
+pessimism removal, and recovery, removal and clock-gating checks, as sign-off
+times them.
+
+9.3 Views check
+---------------
+
+``make views-check`` reads the netlist, SPEF and SDC views back in a fresh
+OpenROAD session for each mode, at slow for setup and at fast for hold, with
+the kit's LEF and Liberty and no other file of the project. Each session
+runs in the views folder, so no relative path reaches the checkout. The check
+fails on any of the following.
+
+* a missing view, Liberty, LEF or sign-off report
+* an SDC line that sources or reads a file, or calls the clock-arrival helper
+* any error, and any warning of the link other than ORD-2011 for the
+  layout-only cells
+* any warning while the SPEF or the SDC is read, an object of the SDC not
+  found among them
+* a net with loads and no parasitics (the bond pad nets and the outputs that
+  drive nothing are not routed)
+* a report path without its endpoint, group, type or slack, or a slack line
+  that does not parse
+* a path group found in only one of sign-off's report and the views'
+* a worst slack of a group more than 10 ps from sign-off's, or another worst
+  endpoint, unless each report lists the other's endpoint within 10 ps of its
+  worst
+
+The reference is sign-off's setup or hold report of the last
+``make signoff-full`` for the mode and corner. The views and sign-off read
+the same netlist, Liberty, parasitics and constraints, so only the rounding
+of the written SPEF and SDC can move a slack. 10 ps is a fifth of the 50 ps
+hold uncertainty, the smallest margin in the SDC.
+
+The worst path of each group in R3 is given in the following table. Every
+slack of the views equals sign-off's to the reports' 0.1 ps.
+
+===== ===== ====== ============ ============================================================================== ======== =======
+Mode  Check Corner Group        Worst endpoint                                                                 Sign-off Views
+===== ===== ====== ============ ============================================================================== ======== =======
+func  setup slow   asynchronous ``u_core.u_accumulator.g_acc[6].hold_value[18]$_DFF_PN0_``                     0.5920   0.5920
+func  setup slow   clk          ``u_core.u_state2.u_macro``                                                    -0.3931  -0.3931
+func  setup slow   fe0_clk      ``u_core.u_fe0_capture.fifo_sample[2]$_DFF_PN0_``                              4.8473   4.8473
+func  setup slow   fe1_clk      ``u_core.u_fe1_capture.fifo_sample[2]$_DFF_PN0_``                              5.0238   5.0238
+func  setup slow   path delay   ``u_core.u_spi_slave.transmit_q[16]$_DFF_NN0_``                                0.4659   0.4659
+func  setup slow   spi_sclk     ``u_core.u_spi_slave.address_q[15]$_DFFE_PN0P_``                               3.2591   3.2591
+func  hold  fast   asynchronous ``u_core.u_fe1_fifo.g_pointer_sync[2].u_read_pointer_sync.stage1_q$_DFF_PN0_`` 0.3782   0.3782
+func  hold  fast   clk          ``u_core.u_state1.u_macro``                                                    0.0022   0.0022
+func  hold  fast   fe0_clk      ``scan_domain_lockup_5``                                                       0.1463   0.1463
+func  hold  fast   fe1_clk      ``scan_domain_lockup_9``                                                       0.1468   0.1468
+func  hold  fast   spi_sclk     ``scan_domain_lockup_0``                                                       0.1344   0.1344
+shift setup slow   asynchronous ``u_core.u_spi_slave.transmit_q[16]$_DFF_NN0_``                                14.1286  14.1286
+shift setup slow   clk          ``spi_miso``                                                                   10.5805  10.5805
+shift hold  fast   asynchronous ``u_core.u_spi_slave.request_data[18]$_DFFE_PN0P_``                            0.5239   0.5239
+shift hold  fast   clk          ``u_core.u_state1.u_macro``                                                    0.0021   0.0021
+===== ===== ====== ============ ============================================================================== ======== =======
+
+Slacks are in ns. The check does not time the typical corner, setup at fast
+or hold at slow, and it does not read the LEF abstract, the Liberty views or
+the GDS.
+
+9.4 Pad check
+-------------
+
+``make pad-check`` compares the pads of the released GDS with the pad list
+(kinneret-corr Pad List, section 4). The pads are the instances of the kit's
+sg13g2_IOPad cells in the top cell, and the pad fillers and corners are
+counted apart. The side of a pad is the die edge nearest to it, and its
+centre is that of the cell along the edge, from the die's lower-left corner.
+The net of a pad is the pin label on its bond pad. The GDS stream writes the
+DEF's pin names as labels on the TopMetal2 pin text layer (134/25) through
+the kit's layer map, so the nets are read from the GDS and not from the DEF.
+
+The pads are ordered as the pad list numbers them, and each pad's number,
+lead, side, name, direction, cell and centre must equal its row. The centre
+may differ by 0.006 um, because the pad list gives it to 0.01 um. The check
+fails on any difference, on a pad count other than 60 or a side with other
+than 15 pads, on a pad without exactly one label, and on a missing or
+unreadable file or pad table. In R3, the GDS holds 60 pad cells, 194 pad
+fillers and corners, and 60 pin labels, and all 60 pads match the pad list.
 
 10 Open items
 =============
 
 The chip is not signed off, and the items in the following table are open
-on run R3 (README, section 1).
+after the whole sign-off run on R5 and the second repair round of R7
+(README, section 1).
 
 ============================================ ==================================================
 Item                                         State
 ============================================ ==================================================
-Pinout                                       not yet checked against the previous part's
-                                             pinout (Pad List, section 1)
-Setup at the slow corner                     -0.393 ns on 67 endpoints, from the host bridge
-                                             into the state memories' addresses
-Register clock-pin slew                      53 pins over 150 ps at typical (worst 263 ps),
-                                             where the tree's buffers sit outside the fenced
-                                             memory channels
-Slew and capacitance                         the test_mode pad output (2.39 ns against
-                                             1.2 ns), u_state2 A_BM[16..19] and one lockup
-                                             latch output
-Clock skew at the slow corner                0.88 ns against 0.6 ns (make clock-report)
-Gate-level simulation                        time_mark from one random start fails on the
-                                             RTL too; the other runs were corrected in the
-                                             testbench after R3's sign-off
-DRC                                          seven fill density rules (global Activ, GatPoly
-                                             and Metal2, and Metal2 to Metal5 in 800 um
-                                             windows); no other rule
-Supply pad current                           the kit rates no supply pad, so make em-check
-                                             reports their currents (under 16 mA a feed point
-                                             on R3) and fails
+Pinout                                       not checked against the previous part's pinout,
+                                             which is not among the project's inputs (Pad
+                                             List, section 1)
+Setup at the slow corner                     -0.462 ns on R5 and -0.822 ns on R7, at clock
+                                             gate branches and state memory write data
+Hold at the fast corner                      -0.199 ns on R5 in both modes; met on R7, which
+                                             was not taken through DRC, LVS or IR drop
+Clock skew at the slow corner                0.96 ns against 0.6 ns on R5 (make clock-report)
+Register clock-pin slew                      one lockup latch clock pin at 275 ps on R5
+Memory input slew and output load            memory inputs shared by several memories over
+                                             their pin limits at every corner, two memory
+                                             outputs over 64 fF
+Liberty revision                             the flow and sign-off read the ORFS platform's
+                                             standard-cell Liberty (revision 0.1.3); the kit's
+                                             0.1.4 reads R3's setup 0.17 ns worse
+Metal fill coupling                          the fill lies 0.42 um from signal lines in the
+                                             GDS only, so sign-off's extraction does not see
+                                             its coupling
 ============================================ ==================================================

@@ -73,7 +73,7 @@ sta::redirect_string_begin
 report_check_types -max_slew -violators
 set violators [sta::redirect_string_end]
 foreach {line pad} [regexp -all -inline {(u_pad_\S+\.u_cell)/p2c} $violators] {
-  if {[$block findInst ${pad}_output_buffer] ne "NULL"} continue
+  if {$eco_round == 2 && [$block findInst ${pad}_output_buffer] ne "NULL"} continue
   set net [[[$block findInst $pad] findITerm p2c] getNet]
   set box [[$block findInst $pad] getBBox]
   set x [expr {min(max((([$box xMin] + [$box xMax]) / 2), [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax])}]

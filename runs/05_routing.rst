@@ -83,7 +83,7 @@ memory layouts, the LEFs named by full path. The kit's sealring.py adds the
 seal ring, filler.py fills Metal1 to TopMetal2 (with no_activ, in about three
 minutes), and fill.py places Activ and GatPoly tiles clear of every
 instance. The rows are full of filler cells, so only 98 tiles found room.
-A routed picture is in layout_routed.png.
+A routed picture was committed as layout_routed.png and later replaced by the unit picture of run R5 (layout_units.png).
 
 4 First sign-off run
 ====================

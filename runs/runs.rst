@@ -74,6 +74,27 @@ R3   GDS, sign-off  -0.393    -5.81     +0.002    0        7      1,197,981   07
 R3b  ECO, routed    -1.342    -128.8    -0.148    0        0      1,214,508   07_final_routing.rst
 ==== ============== ========= ========= ========= ======== ====== =========== ===================================
 
+The runs of the closure of R3's misses are listed in the following table.
+R5 started from R3's global placement (the frozen netlist) with the flow of
+commit 2abb7ad, and R6 and R7 ran a second ECO round on R5's first, R6 with
+branch moves and R7 with the committed flow of commit c1b6316 (record
+10_closure.rst). R3f is R3's GDS with the new fill (record 08_fill.rst).
+Every run used NUM_CORES=6. Figures after detailed routing are on
+extracted wires with setup read as sign-off reads it (scan_en held low), and
+R5's sign-off row is its whole sign-off run. The DRC figure counts the
+kit's rules that failed.
+
+==== ============== ========= ========= ========= ======== ====== =========== ===================================
+Run  Stage reached  WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC    Area (um2)  Record
+==== ============== ========= ========= ========= ======== ====== =========== ===================================
+R3f  fill, DRC      n/a       n/a       n/a       n/a      0      n/a         08_fill.rst
+R5   global route   +0.009    0.000     +0.039    0        n/a    n/a         10_closure.rst
+R5   ECO, routed    -0.462    -3.07     -0.199    0        0      1,232,281   10_closure.rst
+R5   GDS, sign-off  -0.462    -3.07     -0.199    0        0      1,232,281   10_closure.rst
+R6   ECO 2, routed  -0.930    -12.76    -0.014    0        0      n/a         10_closure.rst
+R7   ECO 2, routed  -0.822    -4.14     +0.036    0        0      n/a         10_closure.rst
+==== ============== ========= ========= ========= ======== ====== =========== ===================================
+
 runs/signoff.csv holds the main figures that the sign-off command's record
 check compares with. It is written by the command itself, by
 ``signoff run signoff/kinneret_chip.toml --record`` (here with --only on the
