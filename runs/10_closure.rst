@@ -200,3 +200,21 @@ memory taps as a fixed trunk with their own buffers, balanced by delay
 cells at the gate inputs, so that routing changes no branch's depth, and to
 move the memories' input hold repair ahead of routing with the memory
 clocked at the flops' mean arrival.
+
+8 Notes
+=======
+
+R5's sign-off ran as make signoff-full with BUILD_DIR on the command line,
+and the floorplan check's planted fault, run in sign-off's copy of the
+project, inherited that absolute folder and rebuilt R5's floorplan to
+placement databases (stages 2 to 9) there. The routed stages and the final
+database were left as they were. The fault's command now names its build
+folder relative to the copy. R3's global placement, which R5 started from,
+is the same file, byte for byte, as the one that CI built from a clean clone
+of commit 2b52d8d, so R5's input is the committed flow's.
+
+A third ECO round that took out hold delay cells with hold to spare on
+failing setup paths (after the repair, before routing) was tried on R5's
+first round and stopped. In the repair's view no failing setup path held
+such a cell, because the worst paths of R7 fail only once the round's full
+reroute has changed their wires, so the change was taken out again.

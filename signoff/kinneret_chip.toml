@@ -76,7 +76,10 @@ sources.VDD = [["TopMetal2",  285.00,  420.00], ["TopMetal2",  285.00, 1375.49],
 sources.VSS = [["TopMetal2",  305.00,  366.65], ["TopMetal2",  305.00, 1576.65], ["TopMetal2",  305.00, 2132.15],
                ["TopMetal2", 2201.00,  388.65], ["TopMetal2", 2201.00, 1259.65], ["TopMetal2", 2201.00, 2130.65]]
 
-# Own checks, each shown to fail on a planted fault
+# Own checks, each shown to fail on a planted fault. A fault's make runs in
+# sign-off's copy of the project and names its build folder relative to the
+# copy, because a run started as make BUILD_DIR=... passes that absolute
+# folder on, and the fault then rebuilt R5's floorplan to placement there.
 [[fault]]
 patch   = "tests/faults/xcheck_tm_out_reset.patch"
 command = "make xcheck"
@@ -84,7 +87,7 @@ says    = "XCHECK FAIL"
 
 [[fault]]
 patch   = "tests/faults/floorplan_narrow_channel.patch"
-command = "make check-floorplan NUM_CORES=8"
+command = "make check-floorplan NUM_CORES=8 BUILD_DIR=build/flow"
 says    = "FLOORPLAN FAIL"
 
 
