@@ -157,8 +157,10 @@ Hold is met in both modes at every corner. The flow's own extraction gave
 the same -0.822 ns. The worst setup path holds two delay cells that the
 first round put on it for the memories' input hold (hold11452 after the
 launching flop, 0.81 ns, and hold11434 before the pin, 0.84 ns), and the
-state memory is clocked 0.12 ns before the launching flop. R7 was not
-taken to DRC, LVS, IR drop or gate-level simulation.
+state memory is clocked 0.12 ns before the launching flop. make
+clock-report on R7 gave a skew of 0.947 ns at slow and 0.492 ns at fast and
+hold buffers of 1.05% of the cell area. R7 was not taken to DRC, LVS, IR
+drop or gate-level simulation.
 
 6 Results
 =========
@@ -172,12 +174,12 @@ Item                            R3            R5            R6            R7
 =============================== ============= ============= ============= =============
 Setup, func, slow (ns)          -0.393        -0.462        -0.930        -0.822
 Hold, fast, both modes (ns)     +0.002        -0.199        -0.014        +0.036
-Clock skew, slow / fast (ns)    0.88 / 0.36   0.96 / 0.51   not measured  not measured
+Clock skew, slow / fast (ns)    0.88 / 0.36   0.96 / 0.51   not measured  0.95 / 0.49
 Clock pins over 150 ps, typ     53            1             not run       not run
 Slew pins over, slow            25            14            not run       8
 Capacitance pins over, slow     14            4             not run       5
 DRC rules failing               7 (fill)      0             not run       not run
-Standard-cell area (um2)        1,197,981     1,232,281     not measured  not measured
+Standard-cell area (um2)        1,197,981     1,232,281     not measured  1,234,002
 =============================== ============= ============= ============= =============
 
 The fill of the gds target (runs/08_fill.rst) ran on R5 and the kit's deck

@@ -92,7 +92,7 @@ R5   global route   +0.009    0.000     +0.039    0        n/a    n/a         10
 R5   ECO, routed    -0.462    -3.07     -0.199    0        0      1,232,281   10_closure.rst
 R5   GDS, sign-off  -0.462    -3.07     -0.199    0        0      1,232,281   10_closure.rst
 R6   ECO 2, routed  -0.930    -12.76    -0.014    0        0      n/a         10_closure.rst
-R7   ECO 2, routed  -0.822    -4.14     +0.036    0        0      n/a         10_closure.rst
+R7   ECO 2, routed  -0.822    -4.14     +0.036    0        0      1,234,002   10_closure.rst
 ==== ============== ========= ========= ========= ======== ====== =========== ===================================
 
 runs/signoff.csv holds the main figures that the sign-off command's record
