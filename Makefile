@@ -328,8 +328,9 @@ signoff-function:
 signoff-early: $(BUILD_DIR)/9_detail_place.odb
 	signoff run signoff/kinneret_chip.toml --early $(BUILD_DIR)/9_detail_place.odb -j $(NUM_CORES)
 
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 signoff-full: $(FINAL_GDS)
-	signoff run signoff/kinneret_chip.toml -j $(NUM_CORES) -D build=$(BUILD_DIR) --out $(BUILD_DIR)/signoff_full
+	signoff run signoff/kinneret_chip.toml -j $(NUM_CORES) -D build=$(BUILD_DIR) --out $(BUILD_DIR)/signoff_full $(SIGNOFF_ARGS)
 
 # Every level from a clean checkout to GDS, the sign-off command and the
 # project's own checks

@@ -90,7 +90,9 @@ export PLACE_DENSITY      = 0.62
 
 # Registers of the correlator, adder trees and accumulators, for the guide
 export CORRELATOR_CELLS  ?= u_core.u_correlator.* u_core.u_accumulator.*
-export NUM_CORES         ?= 8
+# Routing and repair results depend on the thread count: runs R3 to R7 and
+# the release run used 6, and make signoff repeats them at 6
+export NUM_CORES         ?= 6
 
 # ----------------------------------------------------------------------------
 # Routing (read by the own stages)
