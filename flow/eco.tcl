@@ -25,6 +25,13 @@ hold_port_nets
 # extracted parasitics. New nets fall back to the wire estimate.
 define_process_corner -ext_model_index 0 X
 
+# The resizer estimates every net that it makes or changes from placement,
+# and the extracted parasitics read next replace that estimate on each
+# routed net (the slack read is the same to the picosecond). With no
+# estimate at all, the resizer's new nets had no wire: in run R7 a fanout
+# repair of sg13g2_buf_1 cells looked free and cost 1.3 ns of setup once
+# routed, and new nets into the memories broke their slew limits.
+estimate_parasitics -placement
 extract_corners $eco_to.before
 
 # Setup is read as sign-off reads it, with scan_en held low
