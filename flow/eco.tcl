@@ -91,7 +91,7 @@ foreach {line pad} [regexp -all -inline {(u_pad_\S+\.u_cell)/p2c} $violators] {
 }
 
 repair_design -slew_margin 10 -cap_margin 10
-repair_setup
+repair_setup 1
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
 
 # Only new and resized cells move in legalization

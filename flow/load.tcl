@@ -187,8 +187,17 @@ proc hold_port_nets {} {
 # Setup is repaired as sign-off times it, with scan_en held low. Left free,
 # its paths into the clock gates' test enables read -1.31 ns and took the
 # repair, while sign-off times them only at the shift clock.
-proc repair_setup {} {
+#
+# On a routed database (routed 1), the incremental global route stops when a
+# removed buffer's two nets are joined (GRT-0703), so no buffer is removed
+# there.
+proc repair_setup {{routed 0}} {
   set_case_analysis 0 [get_ports scan_en]
+  if {$routed} {
+    repair_timing -setup -skip_pin_swap -skip_buffer_removal -repair_tns 100
+    unset_case_analysis [get_ports scan_en]
+    return
+  }
   repair_timing -setup -skip_pin_swap -repair_tns 100
 
   # Links from a rebuffer to a rebuffer that is its only load
