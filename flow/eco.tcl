@@ -25,13 +25,16 @@ hold_port_nets
 # extracted parasitics. New nets fall back to the wire estimate.
 define_process_corner -ext_model_index 0 X
 
-# The resizer estimates every net that it makes or changes from placement,
-# and the extracted parasitics read next replace that estimate on each
-# routed net (the slack read is the same to the picosecond). With no
-# estimate at all, the resizer's new nets had no wire: in run R7 a fanout
-# repair of sg13g2_buf_1 cells looked free and cost 1.3 ns of setup once
-# routed, and new nets into the memories broke their slew limits.
-estimate_parasitics -placement
+# In the second round the resizer estimates every net that it makes or
+# changes from placement, and the extracted parasitics read next replace
+# that estimate on each routed net (the slack read is the same to the
+# picosecond). With no estimate at all, its new nets had no wire: in run R7
+# a fanout repair of sg13g2_buf_1 cells looked free and cost 1.3 ns of setup
+# once routed. The first round moves clock branches by hand, and the
+# resizer then stops on the estimate (EST-0104), so it keeps none.
+if {$eco_round == 2} {
+  estimate_parasitics -placement
+}
 extract_corners $eco_to.before
 
 # Setup is read as sign-off reads it, with scan_en held low
@@ -90,8 +93,11 @@ foreach {line pad} [regexp -all -inline {(u_pad_\S+\.u_cell)/p2c} $violators] {
   puts "eco: buffer after $pad"
 }
 
+# With the estimate of the second round the repair removes buffers, and the
+# incremental global route then stops on a joined net (GRT-0703), so the
+# second round removes none. The first round removed none in run R5.
 repair_design -slew_margin 10 -cap_margin 10
-repair_setup 1
+repair_setup [expr {$eco_round == 2}]
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
 
 # Only new and resized cells move in legalization

@@ -188,9 +188,9 @@ proc hold_port_nets {} {
 # its paths into the clock gates' test enables read -1.31 ns and took the
 # repair, while sign-off times them only at the shift clock.
 #
-# On a routed database (routed 1), the incremental global route stops when a
-# removed buffer's two nets are joined (GRT-0703), so no buffer is removed
-# there.
+# With routed 1 no buffer is removed, since the incremental global route on
+# a routed database stops where a removed buffer's two nets are joined
+# (GRT-0703).
 proc repair_setup {{routed 0}} {
   set_case_analysis 0 [get_ports scan_en]
   if {$routed} {
