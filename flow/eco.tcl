@@ -153,9 +153,12 @@ set route_args [list \
   -verbose 1]
 detailed_route {*}$route_args
 
+# Up to four rounds of antenna repair: the release run's second ECO round
+# (R9) left one net at a ratio of 233.5 against 200 after two (32, then 4,
+# then 1 net)
 drop_regions
 set rounds 0
-while {[check_antennas] && $rounds < 2} {
+while {[check_antennas] && $rounds < 4} {
   if {[catch {repair_antennas sg13g2_antennanp -ratio_margin 10} message]} {
     puts "eco: antenna repair stopped: $message"
     remove_unplaced_diodes
