@@ -98,7 +98,14 @@ foreach {line pad} [regexp -all -inline {(u_pad_\S+\.u_cell)/p2c} $violators] {
 # second round removes none. The first round removed none in run R5.
 repair_design -slew_margin 10 -cap_margin 10
 repair_setup [expr {$eco_round == 2}]
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
+# Routing took up to 0.16 ns from paths that the second round left with
+# positive setup slack, and that round's hold cells sat on some of them
+# (run R8), so its hold repair leaves 0.25 ns of setup slack (run R8b)
+if {$eco_round == 2} {
+  repair_timing -hold -hold_margin 0.05 -setup_margin 0.25 -max_buffer_percent 2
+} else {
+  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
+}
 
 # Only new and resized cells move in legalization
 set held {}
