@@ -40,11 +40,12 @@ the left and right sides, so the core supply pads of the top and bottom sides
 reach the core ring through the pad ring's rails. The memories' array supply
 (VDDARRAY) is joined to VDD on the die and has no pad of its own. Static IR
 drop is held to 3% (36 mV) per rail with the pads as the only sources. On
-run R5 it is 0.53% (6.4 mV) on VDD and 0.47% on VSS with the workload's
-activity, and the power is 82.58 mW at the typical corner. Both come from
-sign-off's whole run on R5, with activity from the workload run on the final
-netlist without cell delays, so the power leaves out glitch power and is an
-estimate, as is every figure that rests on the memories' abstract models.
+the release run R9 it is 0.53% (6.4 mV) on VDD and 0.47% (5.6 mV) on VSS
+with the workload's activity, and the power is 82.60 mW at the typical
+corner. Both come from the whole sign-off run of R9, with activity from the
+workload run on the final netlist without cell delays, so the power leaves
+out glitch power and is an estimate, as is every figure that rests on the
+memories' abstract models.
 
 2.1 Supply pad rating
 ---------------------
@@ -103,9 +104,9 @@ Sign-off's static IR analysis feeds each net at six of the core ring's
 TopMetal2 stubs, three on the left side and three on the right. Each pad is
 charged with the whole current of the stub nearest it, also where two or
 three pads share a stub, as the pads of the top side do. The worst pad of
-each net on run R3 is given in the following table. On run R5 the worst pads
-are u_pad_vdd_r0 at 15.23 mA (0.017 of its rating) and u_pad_vss_l0 at
-14.98 mA (0.407).
+each net on run R3 is given in the following table. On the release run R9
+the worst pads are u_pad_vdd_r0 at 15.24 mA (0.017 of its rating) and
+u_pad_vss_l0 at 14.98 mA (0.407), and each net draws 68.6 mA in all.
 
 ==== ============ ======== ======== =====
 Net  Pad          Current  Rating   Ratio
@@ -277,24 +278,26 @@ made no ESD test of its own.
 ================
 
 ``make views`` builds the hand-off views of kinneret_chip from the final
-database of a run into the views folder of its build. The abstract and the
+database of a run into the views folder of its build. The views of release
+1.0 were built by the release run R9 (commit b6db049), inside its make
+signoff, and none of them is committed. The abstract and the
 netlist are written in one OpenROAD session, and each timing corner and each
 mode in a session of its own. The views are listed in the following table.
 
 ======================= ========================= ================= ===
 File                    Target                    Corner or mode    Run
 ======================= ========================= ================= ===
-kinneret_chip.gds       make gds, copied by views layout            R3
-kinneret_chip.lef       make views                layout            R3
-kinneret_chip.v         make views                all               R3
-kinneret_chip_slow.lib  make views                slow_1p08V_125C   R3
-kinneret_chip_typ.lib   make views                typ_1p20V_25C     R3
-kinneret_chip_fast.lib  make views                fast_1p32V_m40C   R3
-kinneret_chip_slow.spef make views                slow_1p08V_125C   R3
-kinneret_chip_typ.spef  make views                typ_1p20V_25C     R3
-kinneret_chip_fast.spef make views                fast_1p32V_m40C   R3
-kinneret_chip_func.sdc  make views                func              R3
-kinneret_chip_shift.sdc make views                shift             R3
+kinneret_chip.gds       make gds, copied by views layout            R9
+kinneret_chip.lef       make views                layout            R9
+kinneret_chip.v         make views                all               R9
+kinneret_chip_slow.lib  make views                slow_1p08V_125C   R9
+kinneret_chip_typ.lib   make views                typ_1p20V_25C     R9
+kinneret_chip_fast.lib  make views                fast_1p32V_m40C   R9
+kinneret_chip_slow.spef make views                slow_1p08V_125C   R9
+kinneret_chip_typ.spef  make views                typ_1p20V_25C     R9
+kinneret_chip_fast.spef make views                fast_1p32V_m40C   R9
+kinneret_chip_func.sdc  make views                func              R9
+kinneret_chip_shift.sdc make views                shift             R9
 ======================= ========================= ================= ===
 
 The GDS carries the kit's seal ring and the fill. The netlist holds every
@@ -385,27 +388,28 @@ the same netlist, Liberty, parasitics and constraints, so only the rounding
 of the written SPEF and SDC can move a slack. 10 ps is a fifth of the 50 ps
 hold uncertainty, the smallest margin in the SDC.
 
-The worst path of each group in R3 is given in the following table. Every
-slack of the views equals sign-off's to the reports' 0.1 ps.
+The worst path of each group in the release run R9 is given in the
+following table. Every slack of the views equals sign-off's to the reports'
+0.1 ps.
 
 ===== ===== ====== ============ ============================================================================== ======== =======
 Mode  Check Corner Group        Worst endpoint                                                                 Sign-off Views
 ===== ===== ====== ============ ============================================================================== ======== =======
-func  setup slow   asynchronous ``u_core.u_accumulator.g_acc[6].hold_value[18]$_DFF_PN0_``                     0.5920   0.5920
-func  setup slow   clk          ``u_core.u_state2.u_macro``                                                    -0.3931  -0.3931
-func  setup slow   fe0_clk      ``u_core.u_fe0_capture.fifo_sample[2]$_DFF_PN0_``                              4.8473   4.8473
-func  setup slow   fe1_clk      ``u_core.u_fe1_capture.fifo_sample[2]$_DFF_PN0_``                              5.0238   5.0238
-func  setup slow   path delay   ``u_core.u_spi_slave.transmit_q[16]$_DFF_NN0_``                                0.4659   0.4659
-func  setup slow   spi_sclk     ``u_core.u_spi_slave.address_q[15]$_DFFE_PN0P_``                               3.2591   3.2591
-func  hold  fast   asynchronous ``u_core.u_fe1_fifo.g_pointer_sync[2].u_read_pointer_sync.stage1_q$_DFF_PN0_`` 0.3782   0.3782
-func  hold  fast   clk          ``u_core.u_state1.u_macro``                                                    0.0022   0.0022
-func  hold  fast   fe0_clk      ``scan_domain_lockup_5``                                                       0.1463   0.1463
-func  hold  fast   fe1_clk      ``scan_domain_lockup_9``                                                       0.1468   0.1468
-func  hold  fast   spi_sclk     ``scan_domain_lockup_0``                                                       0.1344   0.1344
-shift setup slow   asynchronous ``u_core.u_spi_slave.transmit_q[16]$_DFF_NN0_``                                14.1286  14.1286
-shift setup slow   clk          ``spi_miso``                                                                   10.5805  10.5805
-shift hold  fast   asynchronous ``u_core.u_spi_slave.request_data[18]$_DFFE_PN0P_``                            0.5239   0.5239
-shift hold  fast   clk          ``u_core.u_state1.u_macro``                                                    0.0021   0.0021
+func  setup slow   asynchronous ``u_core.u_dump_ctrl.g_buffer[5].word[8]$_DFF_PN0_``                           1.6032   1.6032
+func  setup slow   clk          ``u_core.u_state0.u_macro``                                                    -0.8221  -0.8221
+func  setup slow   fe0_clk      ``u_core.u_fe0_capture.fifo_sample[2]$_DFF_PN0_``                              4.9464   4.9464
+func  setup slow   fe1_clk      ``u_core.u_fe1_capture.fifo_sample[2]$_DFF_PN0_``                              5.0326   5.0326
+func  setup slow   path delay   ``u_core.u_spi_slave.transmit_q[17]$_DFF_NN0_``                                2.2280   2.2280
+func  setup slow   spi_sclk     ``u_core.u_spi_slave.address_q[15]$_DFFE_PN0P_``                               3.0424   3.0424
+func  hold  fast   asynchronous ``u_core.u_fe1_fifo.g_pointer_sync[2].u_read_pointer_sync.stage1_q$_DFF_PN0_`` 0.3789   0.3789
+func  hold  fast   clk          ``u_core.u_state2.u_macro``                                                    0.0357   0.0357
+func  hold  fast   fe0_clk      ``u_core.u_fe0_fifo.g_pointer_sync[3].u_read_pointer_sync.q$_DFF_PN0_``        0.1566   0.1566
+func  hold  fast   fe1_clk      ``u_core.u_fe1_fifo.g_pointer_sync[1].u_read_pointer_sync.q$_DFF_PN0_``        0.1552   0.1552
+func  hold  fast   spi_sclk     ``u_core.u_spi_slave.request_data[31]$_DFFE_PN0P_``                            0.1521   0.1521
+shift setup slow   asynchronous ``u_core.u_spi_slave.transmit_q[17]$_DFF_NN0_``                                15.9390  15.9390
+shift setup slow   clk          ``spi_miso``                                                                   10.5050  10.5050
+shift hold  fast   asynchronous ``u_core.u_spi_slave.request_data[17]$_DFFE_PN0P_``                            0.1747   0.1747
+shift hold  fast   clk          ``u_core.u_state2.u_macro``                                                    0.0357   0.0357
 ===== ===== ====== ============ ============================================================================== ======== =======
 
 Slacks are in ns. The check does not time the typical corner, setup at fast
@@ -429,31 +433,36 @@ lead, side, name, direction, cell and centre must equal its row. The centre
 may differ by 0.006 um, because the pad list gives it to 0.01 um. The check
 fails on any difference, on a pad count other than 60 or a side with other
 than 15 pads, on a pad without exactly one label, and on a missing or
-unreadable file or pad table. In R3, the GDS holds 60 pad cells, 194 pad
-fillers and corners, and 60 pin labels, and all 60 pads match the pad list.
+unreadable file or pad table. In the release run R9, the GDS holds 60 pad
+cells, 194 pad fillers and corners, and 60 pin labels, and all 60 pads match
+the pad list.
 
 10 Open items
 =============
 
-The chip is not signed off, and the items in the following table are open
-after the whole sign-off run on R5 and the second repair round of R7
+Release 1.0 is not signed off. The whole sign-off run of the release run R9
+failed on one antenna net, and the items in the following table are open
 (README, section 1).
 
 ============================================ ==================================================
 Item                                         State
 ============================================ ==================================================
+Antenna                                      one net over its ratio in R9
+                                             (u_dump_ctrl.g_entry[1].g_group[4].group_words[39],
+                                             233.5 against 200 on Metal2); the ECO round
+                                             stopped after two repair rounds
 Pinout                                       not checked against the previous part's pinout,
                                              which is not among the project's inputs (Pad
                                              List, section 1)
-Setup at the slow corner                     -0.462 ns on R5 and -0.822 ns on R7, at clock
-                                             gate branches and state memory write data
-Hold at the fast corner                      -0.199 ns on R5 in both modes; met on R7, which
-                                             was not taken through DRC, LVS or IR drop
-Clock skew at the slow corner                0.96 ns against 0.6 ns on R5 (make clock-report)
-Register clock-pin slew                      one lockup latch clock pin at 275 ps on R5
+Setup at the slow corner                     -0.822 ns on 22 endpoints in R9, at state memory
+                                             write data and clock gate branches; -0.130 ns on
+                                             run R8 of the commit after the release
+Clock skew at the slow corner                0.947 ns against 0.6 ns in R9 (make clock-report)
+Register clock-pin slew                      two clock pins over 150 ps at typical in R9, worst
+                                             a lockup latch at 272 ps
 Memory input slew and output load            memory inputs shared by several memories over
-                                             their pin limits at every corner, two memory
-                                             outputs over 64 fF
+                                             their pin limits at every corner (8 pins), five
+                                             memory output pins over 64 fF at slow
 Liberty revision                             the flow and sign-off read the ORFS platform's
                                              standard-cell Liberty (revision 0.1.3); the kit's
                                              0.1.4 reads R3's setup 0.17 ns worse

@@ -828,20 +828,20 @@ The first clock tree (run C3, placement parasitics, so an estimate) gave an
 insertion of 2.57 to 3.03 ns at the slow corner and 1.39 to 1.67 ns at the
 fast one, a skew of 0.46 ns at slow and 0.28 ns at fast, memory clock pins
 0.04 ns ahead of the flops, and hold buffers of 0.32% of the cell area. On
-the routed die of run R5, with extracted wires, the insertion is 2.17 to
-3.13 ns at the slow corner and 0.98 to 1.49 ns at the fast one, the skew
-0.96 ns at slow and 0.51 ns at fast (over the 0.6 ns target at slow), the
-memory clock pins 0.19 and 0.08 ns ahead of the flops' mean, and hold
-buffers 0.97% of the cell area. These figures cover every flop and memory
-clock pin, the irq and err registers included, which hang on the tree like
-the rest since their outputs have 12 ns from the clock pin. The spread comes
-from the clock gates' branches, whose routed arrivals differ from the
-placement estimate that the tree was balanced on (Run record: closure of
-R3's misses, section 3). Clock buffers whose registers lie in a memory's pin channel
-are placed inside that channel's region, which left one register clock pin
-over 150 ps at typical, against 53 on R3. Static IR drop on R5 is 0.53% on
-VDD and 0.47% on VSS with the workload's activity, and no TopMetal2 lines
-break TM2.bR.
+the routed die of the release run R9, with extracted wires, the insertion
+is 2.18 to 3.12 ns at the slow corner and 0.98 to 1.48 ns at the fast one,
+the skew 0.947 ns at slow and 0.492 ns at fast (over the 0.6 ns target at
+slow), the memory clock pins 0.190 and 0.075 ns ahead of the flops' mean,
+and hold buffers 1.05% of the cell area. These figures cover every flop and
+memory clock pin, the irq and err registers included, which hang on the
+tree like the rest since their outputs have 12 ns from the clock pin. The
+spread comes from the clock gates' branches, whose routed arrivals differ
+from the placement estimate that the tree was balanced on (Run record:
+closure of R3's misses, section 3). Clock buffers whose registers lie in a
+memory's pin channel are placed inside that channel's region, which left
+two clock pins over 150 ps at typical in R9, against 53 on R3. Static IR
+drop on R9 is 0.53% on VDD and 0.47% on VSS with the workload's activity,
+and no TopMetal2 lines break TM2.bR.
 
 13 RTL freeze
 =============

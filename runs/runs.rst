@@ -95,7 +95,27 @@ R6   ECO 2, routed  -0.930    -12.76    -0.014    0        0      n/a         10
 R7   ECO 2, routed  -0.822    -4.14     +0.036    0        0      1,234,002   10_closure.rst
 ==== ============== ========= ========= ========= ======== ====== =========== ===================================
 
+The runs after the closure runs are listed in the following table. R9 is
+the release run of release 1.0: a clean clone of commit b6db049, NUM_CORES=6,
+every level from synthesis, and the whole sign-off run (record
+12_release.rst). Its stages up to the first ECO round repeat R5's and its
+second round repeats R7's to the picosecond. R8 and R8b ran a changed
+second ECO round on R5's first with NUM_CORES=3 (record
+11_new_net_estimate.rst); R8b added a setup margin of 0.25 ns to the hold
+repair of that round.
+
+==== ============== ========= ========= ========= ======== ====== =========== ===================================
+Run  Stage reached  WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC    Area (um2)  Record
+==== ============== ========= ========= ========= ======== ====== =========== ===================================
+R9   ECO, routed    -0.462    -3.07     -0.199    0        0      n/a         12_release.rst
+R9   ECO 2, routed  -0.822    -4.14     +0.036    0        0      1,234,002   12_release.rst
+R9   GDS, sign-off  -0.822    -4.14     +0.036    0        0      1,234,002   12_release.rst
+R8   ECO 2, routed  -0.130    -0.43     +0.034    0        0      1,234,039   11_new_net_estimate.rst
+R8b  ECO 2, routed  -0.073    -0.23     +0.043    0        0      1,234,050   11_new_net_estimate.rst
+==== ============== ========= ========= ========= ======== ====== =========== ===================================
+
 runs/signoff.csv holds the main figures that the sign-off command's record
 check compares with. It is written by the command itself, by
-``signoff run signoff/kinneret_chip.toml --record`` (here with --only on the
-checks that give those figures, on run R3), and committed as written.
+``signoff run signoff/kinneret_chip.toml --record``, here by the whole sign-off
+run of the release run R9 (``make signoff SIGNOFF_ARGS=--record``), and
+committed as written.
