@@ -460,8 +460,9 @@ Setup at the slow corner                     -0.822 ns on 22 endpoints in R9, at
 Clock skew at the slow corner                0.947 ns against 0.6 ns in R9 (make clock-report)
 Register clock-pin slew                      two clock pins over 150 ps at typical in R9, worst
                                              a lockup latch at 272 ps
-Memory input slew and output load            memory inputs shared by several memories over
-                                             their pin limits at every corner (8 pins), five
+Memory input slew and output load            8 memory input pins over their limits at every
+                                             corner, six of them constant inputs each driven
+                                             by its own sg13g2_tielo over a long wire; five
                                              memory output pins over 64 fF at slow
 Liberty revision                             the flow and sign-off read the ORFS platform's
                                              standard-cell Liberty (revision 0.1.3); the kit's

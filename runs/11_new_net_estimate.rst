@@ -100,8 +100,13 @@ The remaining setup misses are of another kind. The worst path holds two
 delay cells that the second round's hold repair put on it (hold12399,
 0.67 ns, and hold12400, 0.73 ns) while its setup slack was still positive,
 and routing then took about 0.16 ns from it. The memory input slews and
-the memory output loads did not change, so they do not come from new nets:
-they are nets that reach pins of several memories.
+the memory output loads did not change, so they do not come from new nets.
+Read on R9's final database, six of the eight slow memory inputs are
+constant inputs of the state memories (A_BIST_BM, A_BIST_DIN, B_BIST_BM,
+B_DIN, B_BM), each driven alone by its own sg13g2_tielo that stands 150 to 200 um
+along the channel and about 45 um below the pin, and the resizer repairs
+no net that a tie cell drives. The other two are B_ADDR[6] of
+u_state0 and u_state1, one net from a sg13g2_buf_8.
 
 4 Run R8b
 =========
