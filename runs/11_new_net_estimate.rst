@@ -165,3 +165,16 @@ make clock-report. R8b has the best setup figure of the closure runs (R3
 -0.393, R5 -0.462, R6 -0.930, R7 and R9 -0.822, R8 -0.130). The release run
 (record 12_release.rst) was started from commit b6db049 before R8's result
 was known, so release 1.0 carries R7's second round and not these.
+
+6 Run R10, stopped
+==================
+
+R10 added one change to R8b's second round, to reach the memory input
+slews: every tie cell whose only load (antenna diodes aside) is a memory pin
+was moved beside that pin, 1 um past the memory's 20 um halo, before the
+repairs. The round moved 1,227 tie cells, and the legalization placed all
+of them (1,386 cells moved, at most 107 um, HPWL 4,640,530 to 4,650,054 um).
+The incremental global route that follows then ran on one thread for 30
+minutes without ending, where R8b's had taken about a minute, so R10 was
+stopped there and the change was not taken into the flow. Only the six tie
+cells of the pins over their limit, moved one at a time, remain to be tried.

@@ -102,7 +102,8 @@ every level from synthesis, and the whole sign-off run (record
 second round repeats R7's to the picosecond. R8 and R8b ran a changed
 second ECO round on R5's first with NUM_CORES=3 (record
 11_new_net_estimate.rst); R8b added a setup margin of 0.25 ns to the hold
-repair of that round.
+repair of that round, and R10 (NUM_CORES=6, stopped) moved the memories' tie
+cells beside their pins as well.
 
 ==== ============== ========= ========= ========= ======== ====== =========== ===================================
 Run  Stage reached  WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC    Area (um2)  Record
@@ -112,6 +113,7 @@ R9   ECO 2, routed  -0.822    -4.14     +0.036    0        0      1,234,002   12
 R9   GDS, sign-off  -0.822    -4.14     +0.036    0        0      1,234,002   12_release.rst
 R8   ECO 2, routed  -0.130    -0.43     +0.034    0        0      1,234,039   11_new_net_estimate.rst
 R8b  ECO 2, routed  -0.073    -0.23     +0.043    0        0      1,234,050   11_new_net_estimate.rst
+R10  stopped, GR    n/a       n/a       n/a       n/a      n/a    n/a         11_new_net_estimate.rst
 ==== ============== ========= ========= ========= ======== ====== =========== ===================================
 
 runs/signoff.csv holds the main figures that the sign-off command's record
