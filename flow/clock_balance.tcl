@@ -140,3 +140,81 @@ proc balance_clock_branches {clock corner {tolerance 0.12}} {
   puts "clock_balance: $moved branches moved"
   return $moved
 }
+
+# Clock gates whose registers arrive earlier than the median by more than
+# the tolerance, where no tap of their shallow tree comes late enough, get
+# buffers in front of their clock input, one at a time, until their
+# registers' middle arrival is within the tolerance, up to max_buffers.
+proc delay_early_gates {clock corner tolerance max_buffers} {
+  set block [ord::get_db_block]
+  sta::worst_slack_cmd max
+  set arrivals {}
+  array set branch_pins {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set time [clock_arrival_at $pin $clock $corner]
+    if {$time eq ""} continue
+    lappend arrivals $time
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set net  [[$inst findITerm [sta::get_name [$pin port]]] getNet]
+    set source [$block findNet [tree_source $net]]
+    set driver [clock_driver $source]
+    if {$driver ne "NULL" && [string match sg13g2_slgcp* [[[$driver getInst] getMaster] getName]]} {
+      lappend branch_pins([[$driver getInst] getName]) $pin
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+  set inserted 0
+  foreach name [lsort [array names branch_pins]] {
+    set gate [$block findInst $name]
+    set box [$gate getBBox]
+    set location [list [um [$box xMin]] [um [$box yMin]]]
+    for {set count 0} {$count <= $max_buffers} {incr count} {
+      sta::worst_slack_cmd max
+      set times {}
+      foreach pin $branch_pins($name) {
+        lappend times [clock_arrival_at $pin $clock $corner]
+      }
+      set times [lsort -real $times]
+      set middle [expr {([lindex $times 0] + [lindex $times end]) / 2}]
+      if {$middle >= $target - $tolerance || $count == $max_buffers} break
+      set input [$gate findITerm CLK]
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [[$input getNet] getName] \
+        -load_pins [get_pins $name/CLK] -location $location \
+        -buffer_name ${name}_delay_$count -net_name ${name}_delay_$count
+      incr inserted
+    }
+    if {$count > 0} {
+      puts [format "clock_balance: %s delayed by %d buffers, registers now %.3f ns against %.3f" \
+        $name $count $middle $target]
+    }
+  }
+  puts "clock_balance: $inserted delay buffers before clock gates"
+  return $inserted
+}
+
+# A register clock pin whose slew at the slow corner is over the limit gets
+# a buffer of its own beside it, driven from the same tree net.
+proc buffer_slow_clock_pins {limit} {
+  sta::worst_slack_cmd max
+  set pins {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $limit} {
+      lappend pins [list $pin $slew]
+    }
+  }
+  set count 0
+  foreach entry $pins {
+    lassign $entry pin slew
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set iterm [$inst findITerm [sta::get_name [$pin port]]]
+    set box [$inst getBBox]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [[$iterm getNet] getName] \
+      -load_pins $pin -location [list [um [$box xMin]] [um [$box yMin]]] \
+      -buffer_name clock_pin_buffer_$count -net_name clock_pin_buffer_$count
+    puts [format "clock_balance: %s at %.3f ns gets clock_pin_buffer_%d" [get_full_name $pin] $slew $count]
+    incr count
+  }
+  return $count
+}

@@ -8,6 +8,39 @@ source [file join [file dirname [info script]] load.tcl]
 if {![info exists eco_round]} {
   set eco_round 1
 }
+
+# Memory diodes and tie cells on the given nets further than limit
+# (database units) from the nearest memory pin of their net go to that
+# pin's corner, for the legalizer to find them the nearest free site.
+# Returns the cells moved.
+proc home_memory_cells {nets limit} {
+  set moved {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![string match antenna_memory_* [$inst getName]] && ![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+      set cell [$inst getBBox]
+      set nearest ""
+      set distance 0
+      foreach pin [$net getITerms] {
+        if {![[[$pin getInst] getMaster] isBlock]} continue
+        set box [$pin getBBox]
+        set d [expr {abs([$box xMin] + [$box xMax] - [$cell xMin] - [$cell xMax]) / 2
+                     + abs([$box yMin] + [$box yMax] - [$cell yMin] - [$cell yMax]) / 2}]
+        if {$nearest eq "" || $d < $distance} {
+          set nearest $box
+          set distance $d
+        }
+      }
+      if {$nearest eq "" || $distance <= $limit} continue
+      $inst setPlacementStatus PLACED
+      $inst setLocation [$nearest xMin] [$nearest yMin]
+      lappend moved $inst
+    }
+  }
+  return $moved
+}
+
 set eco_from [dict get {1 13_detail_route 2 13_eco} $eco_round]
 set eco_to   [dict get {1 13_eco 2 13_eco_2} $eco_round]
 read_stage $eco_from
@@ -76,6 +109,24 @@ if {$eco_round == 1} {
   balance_clock_branches clk slow 0.1
 }
 
+# The clock gates hang on a tree of four levels and their own trees are
+# shallow, so a gated branch can arrive 0.4 ns before the median with no
+# tap late enough to move it to (g_entry[0].g_group[2] of the dump groups
+# in run R8b, whose early capture set the worst setup path). The second
+# round delays such a gate's clock input with buffers, ahead of the repairs.
+if {$eco_round == 2} {
+  delay_early_gates clk slow 0.15 4
+}
+
+# The tree step hung a few registers on long upper-level tree nets, and
+# their clock pins broke the 150 ps slew limit at typical
+# (scan_branch_lockup_44 on clknet_7_119_0 at 280 ps in run R8b, 350 ps at
+# slow). In the second round each register clock pin over 150 ps at slow
+# gets a buffer of its own beside it.
+if {$eco_round == 2} {
+  buffer_slow_clock_pins 0.15
+}
+
 # An input pad's output drives its net alone and the resizer does not
 # buffer it, so a pad output over its slew limit (test_mode, which also
 # gates the four scan outputs) gets one buffer beside the pad
@@ -91,6 +142,85 @@ foreach {line pad} [regexp -all -inline {(u_pad_\S+\.u_cell)/p2c} $violators] {
   insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -location [list [um $x] [um $y]] \
     -buffer_name ${pad}_output_buffer
   puts "eco: buffer after $pad"
+}
+
+# ----------------------------------------------------------------------------
+# Memory diodes and ties back beside their pins
+# ----------------------------------------------------------------------------
+
+# The global route stage puts a diode at every memory input and at every
+# gate that a memory output drives, and each tie cell starts at its load,
+# but the legalizer pushed many of them along the crowded pin channels, up
+# to 308 um from their pin in run R8b. Their wire broke the slew limit of
+# six constant state-memory inputs (a tie, the pin and a diode far apart on
+# one net) and the load limit of five B_DOUT outputs (a read register beside
+# the pin and a diode 160 um away). Moving every such cell back (297 in the
+# first try, R12) stalled the incremental global route in the crowded
+# channels, as R10's 1,227 ties had, so the second round moves only those on
+# nets within 15% of a memory pin's slew or load limit on the extracted
+# wires. The legalizer takes each to the nearest free site, with every other
+# cell held. The limits are tightened to 0.5 ns and 54 fF for this choice
+# only, and the design-wide limits go back to 0.8 ns and the Liberty's own.
+set homed {}
+if {$eco_round == 2} {
+  set_max_transition 0.5 [current_design]
+  set_max_capacitance 0.054 [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set violators [sta::redirect_string_end]
+  set_max_transition 0.8 [current_design]
+  set_max_capacitance 10.0 [current_design]
+  set nets {}
+  foreach {line name} [regexp -all -line -inline {^(\S+\.u_macro/\S+)\s} $violators] {
+    set inst [$block findInst [file dirname $name]]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm [file tail $name]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  set nets [lsort -unique $nets]
+  set homed [home_memory_cells $nets [dbu 60.0]]
+  puts "eco: [llength $homed] memory diodes and ties on [llength $nets] nets near a memory pin's limit moved back beside their pins"
+
+  # A net of those that a logic cell drives, with no cell to move, gets a
+  # buffer amid its memory pins, which takes them and their diodes: in
+  # R12b, B_ADDR[6] of u_state0 and u_state1 stayed 0.6086 ns against
+  # 0.5952, one sg13g2_buf_8 net 265 um long.
+  set buffered 0
+  foreach net $nets {
+    set driver ""
+    set pins {}
+    set moved 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[[$inst getMaster] isBlock] || [string match antenna_memory_* [$inst getName]]} {
+        lappend pins $iterm
+      }
+      if {[lsearch -exact $homed $inst] >= 0} {
+        set moved 1
+      }
+    }
+    if {$moved || $driver eq "" || [[$driver getMaster] isBlock] || [string match sg13g2_tie* [[$driver getMaster] getName]]} continue
+    set x 0
+    set y 0
+    set names {}
+    foreach iterm $pins {
+      set box [$iterm getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+      lappend names [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    set x [expr {$x / [llength $pins]}]
+    set y [expr {$y / [llength $pins]}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins $names \
+      -location [list [um $x] [um $y]] -buffer_name memory_pin_buffer_$buffered \
+      -net_name memory_pin_buffer_$buffered
+    incr buffered
+  }
+  puts "eco: $buffered memory input nets buffered amid their pins"
 }
 
 # With the estimate of the second round the repair removes buffers, and the
@@ -112,6 +242,7 @@ set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![info exists before($name)] || [lindex $before($name) 0] ne [[$inst getMaster] getName]} continue
+  if {[lsearch -exact $homed $inst] >= 0} continue
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
