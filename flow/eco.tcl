@@ -227,7 +227,17 @@ if {$eco_round == 2} {
 # incremental global route then stops on a joined net (GRT-0703), so the
 # second round removes none. The first round removed none in run R5.
 repair_design -slew_margin 10 -cap_margin 10
-repair_setup [expr {$eco_round == 2}]
+# Routing took 0.10 to 0.18 ns from the dump groups' paths that the second
+# round's repair had left just above 0 ns (runs R12b to R14), so that
+# repair aims at 0.2 ns of setup slack (run R15), as repair_setup does it
+# on a routed database otherwise
+if {$eco_round == 2} {
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -skip_pin_swap -skip_buffer_removal -repair_tns 100 -setup_margin 0.2
+  unset_case_analysis [get_ports scan_en]
+} else {
+  repair_setup
+}
 # Routing took up to 0.16 ns from paths that the second round left with
 # positive setup slack, and that round's hold cells sat on some of them
 # (run R8), so its hold repair leaves 0.25 ns of setup slack (run R8b)
