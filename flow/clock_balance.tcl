@@ -141,10 +141,13 @@ proc balance_clock_branches {clock corner {tolerance 0.12}} {
   return $moved
 }
 
-# Clock gates whose registers arrive earlier than the median by more than
-# the tolerance, where no tap of their shallow tree comes late enough, get
-# buffers in front of their clock input, one at a time, until their
-# registers' middle arrival is within the tolerance, up to max_buffers.
+# Clock gates and leaf buffers whose registers arrive earlier than the
+# median by more than the tolerance get buffers in front of their clock
+# input, one at a time, until their registers' middle arrival is within the
+# tolerance, up to max_buffers. The first round can move a gate only to a
+# tap of its own shallow tree, none of which may come late enough, and a
+# leaf buffer only earlier, since a later tap of the same tree is no more
+# than a leaf away.
 proc delay_early_gates {clock corner tolerance max_buffers} {
   set block [ord::get_db_block]
   sta::worst_slack_cmd max
@@ -159,6 +162,11 @@ proc delay_early_gates {clock corner tolerance max_buffers} {
     set source [$block findNet [tree_source $net]]
     set driver [clock_driver $source]
     if {$driver ne "NULL" && [string match sg13g2_slgcp* [[[$driver getInst] getMaster] getName]]} {
+      lappend branch_pins([[$driver getInst] getName]) $pin
+      continue
+    }
+    set driver [clock_driver $net]
+    if {$driver ne "NULL" && [string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
       lappend branch_pins([[$driver getInst] getName]) $pin
     }
   }
@@ -178,9 +186,10 @@ proc delay_early_gates {clock corner tolerance max_buffers} {
       set times [lsort -real $times]
       set middle [expr {([lindex $times 0] + [lindex $times end]) / 2}]
       if {$middle >= $target - $tolerance || $count == $max_buffers} break
-      set input [$gate findITerm CLK]
+      set port [expr {[string match sg13g2_slgcp* [[$gate getMaster] getName]] ? "CLK" : "A"}]
+      set input [$gate findITerm $port]
       insert_buffer -buffer_cell sg13g2_buf_4 -net [[$input getNet] getName] \
-        -load_pins [get_pins $name/CLK] -location $location \
+        -load_pins [get_pins $name/$port] -location $location \
         -buffer_name ${name}_delay_$count -net_name ${name}_delay_$count
       incr inserted
     }

@@ -113,9 +113,13 @@ if {$eco_round == 1} {
 # shallow, so a gated branch can arrive 0.4 ns before the median with no
 # tap late enough to move it to (g_entry[0].g_group[2] of the dump groups
 # in run R8b, whose early capture set the worst setup path). The second
-# round delays such a gate's clock input with buffers, ahead of the repairs.
+# round delays such a gate's clock input with buffers, ahead of the repairs,
+# and a leaf buffer's too: with gates alone at 0.15 ns the routed skew was
+# 0.70 ns at slow (R13, R14) and setup missed by 0.013 ns at u_state1
+# A_DIN[16] (R11); with leaf buffers at 0.12 ns, 0.61 ns and +0.018 ns
+# (run R16).
 if {$eco_round == 2} {
-  delay_early_gates clk slow 0.15 4
+  delay_early_gates clk slow 0.12 4
 }
 
 # The tree step hung a few registers on long upper-level tree nets, and
