@@ -471,3 +471,11 @@ Metal fill coupling                          the fill lies 0.42 um from signal l
                                              GDS only, so sign-off's extraction does not see
                                              its coupling
 ============================================ ==================================================
+
+The closing run R11 of main (commit d17a2e8, after release 1.0) closes the
+antenna, register clock-pin slew and memory pin items of this table: its
+sign-off gave SIGNOFF OPEN, with no antenna, slew, load or clock-pin item
+over, setup at -0.013 ns on one endpoint at slow, and a clock skew of
+0.704 ns at slow (README, section 1). The views of this section are
+release 1.0's; R11 wrote its own views and read them back in make
+views-check, every group equal to sign-off's.

@@ -233,8 +233,9 @@ if {$eco_round == 2} {
 repair_design -slew_margin 10 -cap_margin 10
 # Routing took 0.10 to 0.18 ns from the dump groups' paths that the second
 # round's repair had left just above 0 ns (runs R12b to R14), so that
-# repair aims at 0.2 ns of setup slack (run R15), as repair_setup does it
-# on a routed database otherwise
+# repair aims at 0.2 ns of setup slack, as repair_setup does it on a routed
+# database otherwise (run R11: -0.013 ns after routing, against R14's
+# -0.180 ns)
 if {$eco_round == 2} {
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -skip_pin_swap -skip_buffer_removal -repair_tns 100 -setup_margin 0.2

@@ -116,8 +116,31 @@ R8b  ECO 2, routed  -0.073    -0.23     +0.043    0        0      1,234,050   11
 R10  stopped, GR    n/a       n/a       n/a       n/a      n/a    n/a         11_new_net_estimate.rst
 ==== ============== ========= ========= ========= ======== ====== =========== ===================================
 
+The closing run of the closure and the second-round runs before it are
+listed in the following table (record 13_memory_pins.rst). Each ran the
+second ECO round on R5's first-round database, R12, R12b, R14, R15 and R17 with
+NUM_CORES=6, R13 and R16 with NUM_CORES=3. R11 is the closing run:
+``make -k signoff NUM_CORES=6 SIGNOFF_ARGS=--record`` in a clean clone of
+commit 4eb2095, brought forward to commit d17a2e8 before its second ECO
+round; its first round is byte-identical to R5's. R12 and R15 were stopped.
+
+==== ============== ========= ========= ========= ======== ====== =========== ===================================
+Run  Stage reached  WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC    Area (um2)  Record
+==== ============== ========= ========= ========= ======== ====== =========== ===================================
+R12  stopped, GR    n/a       n/a       n/a       n/a      n/a    n/a         13_memory_pins.rst
+R12b ECO 2, routed  -0.075    -0.37     +0.023    0        0      1,234,017   13_memory_pins.rst
+R13  ECO 2, routed  -0.103    -0.42     +0.039    0        0      1,233,438   13_memory_pins.rst
+R14  ECO 2, routed  -0.180    -0.81     +0.043    0        0      1,233,587   13_memory_pins.rst
+R15  stopped, ECO 2 n/a       n/a       n/a       n/a      n/a    n/a         13_memory_pins.rst
+R11  ECO, routed    -0.462    -3.07     -0.199    0        0      n/a         13_memory_pins.rst
+R11  ECO 2, routed  -0.013    -0.01     +0.003    0        0      1,233,618   13_memory_pins.rst
+R11  GDS, sign-off  -0.013    -0.01     +0.003    0        0      1,233,618   13_memory_pins.rst
+R16  ECO 2, routed  +0.018    0.00      +0.034    0        0      1,234,826   13_memory_pins.rst
+R17  ECO 2, routed  -0.064    -0.06     +0.044    0        0      1,238,945   13_memory_pins.rst
+==== ============== ========= ========= ========= ======== ====== =========== ===================================
+
 runs/signoff.csv holds the main figures that the sign-off command's record
 check compares with. It is written by the command itself, by
 ``signoff run signoff/kinneret_chip.toml --record``, here by the whole sign-off
-run of the release run R9 (``make signoff SIGNOFF_ARGS=--record``), and
+run of the closing run R11 (``make signoff SIGNOFF_ARGS=--record``), and
 committed as written.
