@@ -87,15 +87,21 @@ def fetch_pair(code_phase, spacing, length):
     return first, (first + 1) % code_words(length)
 
 
-def chip_value(chip, pair, words):
+def fetch_words(code_phase, spacing, length):
+    """Words that a visit reads (specification 3.4): the pair, then word 0
+    when the code ends inside the second word with chips of the pair left."""
+    first, second = fetch_pair(code_phase, spacing, length)
+    if 32 * second >= length:
+        second = 0          # the copy of word 0 that fills an even word count
+    chips_to_end = length - 32 * first
+    return (first, second) + ((0,) if 32 < chips_to_end < 64 else ())
+
+
+def chip_value(chip, fetched, words):
     word = chip // 32
-    if word == pair[0]:
-        bits = words[pair[0]]
-    elif word == pair[1]:
-        bits = words[pair[1]]
-    else:
-        raise ModelError(f"chip {chip} lies outside the fetched words {pair}")
-    return 1 - 2 * ((bits >> (chip % 32)) & 1)
+    if word not in fetched:
+        raise ModelError(f"chip {chip} lies outside the fetched words {fetched}")
+    return 1 - 2 * ((words[word] >> (chip % 32)) & 1)
 
 
 # ----------------------------------------------------------------------------
@@ -218,6 +224,7 @@ class VisitResult:
     epoch: int
     record: list
     pair: tuple
+    fetched: tuple = ()
 
 
 def check_limits(state, length, window):
@@ -234,7 +241,7 @@ def check_limits(state, length, window):
 def visit(state, samples, words, length, lanes=LANES):
     window = LANE_CYCLES * lanes
     check_limits(state, length, window)
-    pair = fetch_pair(state.code_phase, state.spacing, length)
+    fetched = fetch_words(state.code_phase, state.spacing, length)
 
     # Lane products
     products = []
@@ -244,7 +251,7 @@ def visit(state, samples, words, length, lanes=LANES):
         sc, ss = subcarrier_values((state.subcarrier_phase + k * state.subcarrier_rate) & MASK24)
         bands = sidebands(wiped_i, wiped_q, sc, ss)
         chips = tap_chips(state.code_phase + k * state.code_rate, state.spacing, length)
-        values = [chip_value(chip, pair, words) for chip in chips]
+        values = [chip_value(chip, fetched, words) for chip in chips]
         products.append([v * bands[2 * band + part]
                          for band in (0, 1) for v in values for part in (0, 1)])
 
@@ -270,7 +277,8 @@ def visit(state, samples, words, length, lanes=LANES):
         subcarrier_phase=(state.subcarrier_phase + window * state.subcarrier_rate) & MASK24,
         epoch_count=counter,
         accumulators=accumulators)
-    return VisitResult(new_state, epoch, record, pair)
+    return VisitResult(new_state, epoch, record,
+                       fetch_pair(state.code_phase, state.spacing, length), fetched)
 
 
 # ----------------------------------------------------------------------------

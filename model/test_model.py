@@ -6,7 +6,7 @@
 import sys
 import traceback
 
-from kinneret_model import (ChannelState, ModelError, carrier_values, chip_value,
+from kinneret_model import (ChannelState, ModelError, carrier_values, chip_value, fetch_words,
                             decode_sample, dump_result, fetch_pair, pack_record,
                             tap_chips, visit, wipe_off)
 
@@ -126,9 +126,26 @@ def test_chip_modulo_at_wrap():
     assert [chip_value(chip, (1, 0), words) for chip in (0, 1, 62, 63)] == [-1, 1, 1, -1]
 
 
+def test_wrap_through_short_word():
+    # L = 80: word 2 holds chips 64 to 79, so chips 0 to 7 after the wrap come
+    # from word 0, a third word; L = 96 wraps from word 2 into the copy word 3
+    assert fetch_words(62 * CHIP, 7, 80) == (1, 2, 0)
+    assert fetch_words(94 * CHIP, 7, 96) == (2, 0)
+    assert fetch_words(30 * CHIP, 7, 80) == (0, 1)
+    words = [0x0000000F, 0, 0x0000FFFF]
+    assert [chip_value(chip, (1, 2, 0), words) for chip in (79, 0, 3, 4)] == [-1, -1, -1, 1]
+    try:
+        chip_value(0, (1, 2), words)
+    except ModelError:
+        pass
+    else:
+        raise AssertionError("chip outside the fetched words not detected")
+    state = flat_state(62 * CHIP, spacing=7, code_rate=24576)
+    assert visit(state, FLAT_SAMPLES, words + [words[0]], 80).fetched == (1, 2, 0)
+
+
 def test_limits():
-    for state, length in ((flat_state(0, code_rate=24577), 1023),
-                          (flat_state(94 * CHIP, spacing=7, code_rate=16384), 96)):
+    for state, length in ((flat_state(0, code_rate=24577), 1023),):
         try:
             visit(state, FLAT_SAMPLES, [0] * 4, length)
         except ModelError:

@@ -198,9 +198,25 @@ module code_gen #(
   logic [6:0]  chips_left;
   logic        first_odd;
   logic        pair;
+  logic        late_wrap;
+  logic        zero_fetch;
   logic [12:0] chips_to_end;
+  logic        ends_in_second;
 
   assign chips_to_end = {1'b0, length_m1} + 13'd1 - {1'b0, chip_start[11:5], 5'd0};
+
+  // The code ends inside the second word with chips of the pair left over:
+  // the chips after the wrap then lie in word 0, a third word, which is read
+  // from the even memory in cycle 4 (spec 3.4)
+  assign ends_in_second = (chips_to_end > 13'd32) && (chips_to_end < 13'd64);
+
+  always_ff @(posedge clk or negedge pipe_rst_n) begin
+    if (!pipe_rst_n) begin
+      zero_fetch <= 1'b0;
+    end else begin
+      zero_fetch <= fetch_valid && ends_in_second;
+    end
+  end
 
   always_ff @(posedge load_clock[3] or negedge pipe_rst_n) begin
     if (!pipe_rst_n) begin
@@ -210,6 +226,7 @@ module code_gen #(
       chips_left      <= 7'd0;
       first_odd       <= 1'b0;
       pair            <= 1'b0;
+      late_wrap       <= 1'b0;
     end else begin
       code_rate       <= read_word[59:32];
       subcarrier_rate <= read_word[83:60];
@@ -217,6 +234,7 @@ module code_gen #(
       chips_left      <= (chips_to_end >= 13'd64) ? 7'd64 : chips_to_end[6:0];
       first_odd       <= chip_start[5];
       pair            <= fetch_pair;
+      late_wrap       <= ends_in_second;
     end
   end
 
@@ -278,6 +296,8 @@ module code_gen #(
   logic [1:0]  host_memory_q;
   logic [3:0]  fetch_hit;
   logic [3:0]  host_hit;
+  logic        fetch_busy;
+  logic [8:0]  fetch_even_word;
 
   assign memory_rdata[0] = code0_rdata;
   assign memory_rdata[1] = code1_rdata;
@@ -301,11 +321,15 @@ module code_gen #(
 
   assign host_memory = {code_addr[10], code_addr[0]};
   assign host_word   = {code_addr[9:7], code_addr[6:1]};
-  assign host_issue  = code_req && !host_busy && !(fetch_valid && fetch_pair == host_memory[1]);
+  assign fetch_busy  = fetch_valid || zero_fetch;
+  assign host_issue  = code_req && !host_busy && !(fetch_busy && fetch_pair == host_memory[1]);
+
+  // Cycle 3 reads the pair, cycle 4 word 0 from the even memory
+  assign fetch_even_word = fetch_valid ? fetch_even_addr : {fetch_odd_addr[8:6], 6'd0};
 
   always_comb begin
     for (int m = 0; m < 4; m++) begin
-      fetch_hit[m] = fetch_valid && (fetch_pair == m[1]);
+      fetch_hit[m] = (m[0] ? fetch_valid : fetch_busy) && (fetch_pair == m[1]);
       host_hit[m]  = host_issue && (host_memory == 2'(m));
     end
   end
@@ -338,9 +362,9 @@ module code_gen #(
   assign code1_write  = host_hit[1] && code_write;
   assign code2_write  = host_hit[2] && code_write;
   assign code3_write  = host_hit[3] && code_write;
-  assign code0_addr   = fetch_hit[0] ? fetch_even_addr : host_word;
+  assign code0_addr   = fetch_hit[0] ? fetch_even_word : host_word;
   assign code1_addr   = fetch_hit[1] ? fetch_odd_addr  : host_word;
-  assign code2_addr   = fetch_hit[2] ? fetch_even_addr : host_word;
+  assign code2_addr   = fetch_hit[2] ? fetch_even_word : host_word;
   assign code3_addr   = fetch_hit[3] ? fetch_odd_addr  : host_word;
   assign code0_wdata  = code_wdata;
   assign code1_wdata  = code_wdata;
@@ -361,13 +385,18 @@ module code_gen #(
   logic [63:0] pair_words;
   logic [63:0] sequence_next;
   logic [63:0] chip_sequence;
+  logic [31:0] zero_shifted;
+  logic [31:0] wrap_upper;
+  logic [63:0] sequence_view;
+  logic        upper_clock;
 
   assign first_word     = first_odd ? memory_data[{pair, 1'b1}] : memory_data[{pair, 1'b0}];
   assign second_word    = first_odd ? memory_data[{pair, 1'b0}] : memory_data[{pair, 1'b1}];
   assign second_rotated = (second_word << chips_left[4:0]) | (second_word >> (6'd32 - {1'b0, chips_left[4:0]}));
   assign pair_words     = {second_word, first_word};
 
-  // Past the code end the chips restart in the second word (spec 3.4)
+  // Past the code end the chips restart in the second word when that word
+  // is word 0 (spec 3.4); otherwise cycle 6 puts word 0 in their place
   always_comb begin
     for (int i = 0; i < 64; i++) begin
       sequence_next[i] = (7'(i) < chips_left) ? pair_words[i] : second_rotated[i % 32];
@@ -376,9 +405,40 @@ module code_gen #(
 
   always_ff @(posedge load_clock[5] or negedge pipe_rst_n) begin
     if (!pipe_rst_n) begin
-      chip_sequence <= 64'd0;
+      chip_sequence[31:0] <= 32'd0;
     end else begin
-      chip_sequence <= sequence_next;
+      chip_sequence[31:0] <= sequence_next[31:0];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Cycle 6: word 0 after the wrap when the code ends in the second word
+  // --------------------------------------------------------------------------
+
+  // Chip 32 + j is chip j - chips_left[4:0] of word 0 from chips_left on
+  assign zero_shifted = memory_data[{pair, 1'b0}] << chips_left[4:0];
+
+  always_comb begin
+    for (int j = 0; j < 32; j++) begin
+      wrap_upper[j] = (late_wrap && (5'(j) >= chips_left[4:0])) ? zero_shifted[j] : chip_sequence[32 + j];
+    end
+  end
+
+  // Lane-cycle 0 reads word 0 as it arrives, the later ones from the register
+  assign sequence_view = (slot_phase == 3'd6) ? {wrap_upper, chip_sequence[31:0]} : chip_sequence;
+
+  clock_gate u_upper_gate (
+    .clk         (clk),
+    .enable      ((slot_phase == 3'd5) || (slot_phase == 3'd6)),
+    .test_enable (test_enable),
+    .gclk        (upper_clock)
+  );
+
+  always_ff @(posedge upper_clock or negedge pipe_rst_n) begin
+    if (!pipe_rst_n) begin
+      chip_sequence[63:32] <= 32'd0;
+    end else begin
+      chip_sequence[63:32] <= (slot_phase == 3'd5) ? sequence_next[63:32] : wrap_upper;
     end
   end
 
@@ -455,7 +515,7 @@ module code_gen #(
     end
   end
 
-  assign sequence_padded = {8'd0, chip_sequence};
+  assign sequence_padded = {8'd0, sequence_view};
 
   always_ff @(posedge clk or negedge pipe_rst_n) begin
     if (!pipe_rst_n) begin

@@ -15,6 +15,7 @@ module time_mark (
   localparam int PULSE_CYCLES = 8;
 
   logic        tm_in_synced;
+  logic [1:0]  tm_in_valid_q;
   logic        tm_in_previous_q;
   logic        tm_event_q;
   logic [15:0] window_previous_q;
@@ -34,12 +35,17 @@ module time_mark (
     .q     (tm_in_synced)
   );
 
+  // The synchronizer holds a sample taken after the release from its second
+  // edge on. Until then tm_in counts as high, so a tm_in that is high across
+  // the release is a level and not an edge: an event needs a low sample first.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tm_in_previous_q <= 1'b0;
+      tm_in_valid_q    <= 2'b00;
+      tm_in_previous_q <= 1'b1;
       tm_event_q       <= 1'b0;
     end else begin
-      tm_in_previous_q <= tm_in_synced;
+      tm_in_valid_q    <= {tm_in_valid_q[0], 1'b1};
+      tm_in_previous_q <= tm_in_synced || !tm_in_valid_q[1];
       tm_event_q       <= tm_in_synced && !tm_in_previous_q;
     end
   end
