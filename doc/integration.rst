@@ -138,7 +138,9 @@ spi_sclk  up to 25 MHz        SPI host, mode 0                  SPI shifter, onl
 ========= =================== ================================= =====================================
 
 clk sits on lead 16, nearest the lower-left corner. SPI accesses are answered
-by the core, so clk must run whenever the host uses the bus. spi_sclk must be
+by the core, so clk must run whenever the host uses the bus. clk may stop while
+the host does not use the bus, and samples that then meet a full FIFO are
+dropped and set FEn_OVERRUN (Interface, section 10). spi_sclk must be
 low whenever spi_csn is high. In test_mode every domain is clocked from clk
 through its clock multiplexer (Specification, section 7.1).
 
@@ -147,8 +149,10 @@ through its clock multiplexer (Specification, section 7.1).
 
 Every flop of the periphery is cleared asynchronously by rst_n, and each
 domain is released on its own clock, so the clocks must run when rst_n rises.
-The memories are not cleared by any reset. The sequence is given in the
-following table.
+The memories are not cleared by any reset, but an rst_n asserted while clk
+runs can corrupt a word that a memory writes in that cycle, so after every
+rst_n the host writes the codes and the channel state again, as in step 5. The
+sequence is given in the following table.
 
 ==== ======================================================================
 Step Condition
@@ -168,8 +172,10 @@ Step Condition
 ==== ======================================================================
 
 After rst_n the ID register (address 0x00) reads 0x4B4E0001, and irq, err and
-tm_out are low. The sample taken at the third rising edge of a front-end
-clock after the reset ends is sample 0 of window 0 (Interface, section 2).
+tm_out are low. A front-end's clock edges are counted from the third rising
+edge of clk after rst_n rises, and the sample taken at the third of them is
+sample 0 of window 0 (Interface, section 2). A tm_in that is high when rst_n
+rises sets nothing until it falls and rises again (Interface, section 4).
 The host can also reset the correlator or either front-end alone for 32 core
 cycles through CONTROL (Interface, section 9).
 
@@ -205,8 +211,8 @@ another SPI slave without a buffer on the board.
 All eight outputs use sg13g2_IOPadOut30mA, and the design is timed with a
 10 pF board load on every output and 1 ns edges on every input. The 10 pF
 load lies above the pad's Liberty max_capacitance (2.6 pF at the slow corner)
-but inside its delay tables, which end at 15 pF, so a load above 15 pF has no
-timing model. At the slow corner the output pad alone takes 4.41 ns (tm_out)
+but inside its delay tables, which end at 30 pF at every corner, so a load
+above 30 pF has no timing model. At the slow corner the output pad alone takes 4.41 ns (tm_out)
 and 5.40 ns (spi_miso) into 10 pF (run R1, Board Timing, section 3).
 
 7 Scan access

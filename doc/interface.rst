@@ -63,10 +63,11 @@ forwarded clock. A 2-bit component holds the sign in bit 1 (1 is negative) and
 the magnitude in bit 0 (1 is 3, 0 is 1), so the four codes 00, 01, 10 and 11
 stand for +1, +3, -1 and -3.
 
-A front-end's reset is released by its own clock. After rst_n or the
-front-end's soft reset ends, the first two rising edges of its forwarded clock
-release the front-end, and the sample taken at the third rising edge is sample
-0. Later samples are numbered in order. Window w of a
+A front-end's reset is released by its own clock. Its edges are counted from
+the third rising edge of clk after rst_n rises, or, after a soft reset, from
+the clk edge after its CONTROL bit returns to 0. The first two rising edges of
+its forwarded clock from then release the front-end, and the sample taken at
+the third rising edge is sample 0. Later samples are numbered in order. Window w of a
 front-end holds samples 64w to 64w + 63, and sample k of a window is taken by
 lane k mod 8 in lane-cycle k div 8. The window counter of a front-end counts
 completed windows modulo 2^16 and restarts at 0 with the front-end's reset.
@@ -152,7 +153,8 @@ Address    Name           Access Reset       Content
 0x10-0x1F  CODE_LENGTH    R/W    1022        bits 11:0 code length minus one, one register per code
 0x20       DUMP_PENDING0  R      0           bit c: channel c (0 to 31) has an unread record
 0x21       DUMP_PENDING1  R      0           bit c: channel 32 + c (c = 0 to 15)
-0x22       DUMP_OVERRUN0  R/W1C  0           bit c: a record of channel c was overwritten unread
+0x22       DUMP_OVERRUN0  R/W1C  0           bit c: a record of channel c was written while its
+                                             DUMP_PENDING bit was set
 0x23       DUMP_OVERRUN1  R/W1C  0           bit c: the same for channel 32 + c
 0x40-0x6F  CHANNEL_CONFIG R/W    0           bit 0 ENABLE, bit 1 FE_SELECT, one register per channel
 ========== ============== ====== =========== ===================================================
@@ -160,18 +162,22 @@ Address    Name           Access Reset       Content
 Writing 1 to CORR_RESET, FE0_RESET or FE1_RESET starts a soft reset of 32 core
 cycles, and the bit reads 1 until that reset ends. Writing 0 has no effect.
 Writing 1 to SNAP_REQUEST requests a snapshot (section 8), and the bit always
-reads 0.
+reads 0. A SNAP_REQUEST written together with CORR_RESET is dropped.
 
 irq is high while (IRQ_STATUS and IRQ_ENABLE) is not zero. err is high while
 FE0_OVERRUN, FE1_OVERRUN or any DUMP_OVERRUN bit is set.
 
 tm_out is high for exactly 8 core cycles, starting within 4 core cycles after
 the fe0 window counter reaches the value of TM_OUT_MATCH while its enable bit is
-set. tm_out is launched by a register on clk.
+set. A front-end 0 reset that moves the counter onto the value also starts a
+pulse. tm_out is launched by a register on clk.
 
 A rising edge of tm_in sets TM_EVENT, copies both window counters into
 TM_IN_WINDOW and requests a snapshot. tm_in must stay high and low for at least
-4 core cycles each.
+4 core cycles each. After rst_n rises, tm_in is taken as a level until it has
+been sampled low at a rising edge of clk from the third one after rst_n rises,
+so a tm_in that is high across the reset sets nothing until it falls and
+rises again.
 
 5 Code memory
 =============
@@ -254,10 +260,12 @@ W2     23:16     epoch counter                                 pipeline
 W3-W7  95:0      accumulators, 4 of 24 bits in each word       pipeline
 ====== ========= ============================================= ==========
 
-All other bits are 0. Accumulator 4 (w - 3) + a is held in bits 24a + 23 to 24a
-of word w, numbered as the correlations in section 6. The code rate must not
-exceed 24,576 (0.375 chip per sample) and the tap spacing must not exceed 1
-chip, so that all chips of a visit lie in two adjacent code words.
+All other bits are reserved. They are written only while the channel is
+disabled and read back as last written. Accumulator 4 (w - 3) + a is held in
+bits 24a + 23 to 24a of word w, numbered as the correlations in section 6. The
+code rate must not exceed 24,576 (0.375 chip per sample) and the tap spacing
+must not exceed 1 chip, so that a visit spans fewer than 29 chips, which the
+code words that it fetches always hold (Specification, section 3.4).
 
 7.2 Host access
 ---------------
@@ -294,10 +302,11 @@ memories are not cleared by any reset.
 ===========
 
 A snapshot request (a tm_in rising edge or SNAP_REQUEST) sets SNAP_BUSY. Each
-channel that is enabled at the request then stores, at its next visit, a
-96-bit snapshot word of the state that the visit read. The snapshot ends when
-every such channel has been visited, which clears SNAP_BUSY and increments
-SNAP_COUNT. A request while SNAP_BUSY is set is ignored. The snapshot word of
+channel that is enabled at the request then stores, at the first visit that
+reads its W0 after the request, a 96-bit snapshot word of the state that the
+visit read. A channel that is disabled before that visit is dropped from the
+snapshot and stores no word. The snapshot ends when every such channel has
+been visited, which clears SNAP_BUSY and increments SNAP_COUNT. A request while SNAP_BUSY is set is ignored. The snapshot word of
 channel c is read like a state word at address 0x6000 + 4 c + f. Its fields
 are given in the following table.
 
@@ -321,14 +330,18 @@ epoch counter of one snapshot word therefore always belong together.
 
 The resets are listed in the following table with what each one clears. No
 reset clears the SRAM contents or the code lengths, except that rst_n sets
-every register to its reset value.
+every register to its reset value. An rst_n asserted while clk runs can
+corrupt a word that a memory writes in that cycle, so after every rst_n the
+host writes the codes and the channel state again, as in step 5 of the
+power-up sequence (Integration Notes, section 4).
 
 =============== ============ ================================================================
 Reset           Length       Clears
 =============== ============ ================================================================
 rst_n           250 ns min   everything except the SRAM contents
 CORR_RESET      32 cycles    scheduler, visit pipeline, dump queue, DUMP_PENDING, DUMP_OVERRUN,
-                             snapshot state, VISIT_COUNT and every CHANNEL_CONFIG ENABLE bit
+                             snapshot state (SNAP_BUSY, SNAP_COUNT and the queued snapshot
+                             words), VISIT_COUNT and every CHANNEL_CONFIG ENABLE bit
 FE0_RESET       32 cycles    front-end 0 capture and FIFO on both clocks, its windows, window
                              counter and FE0_OVERRUN
 FE1_RESET       32 cycles    the same for front-end 1
@@ -361,7 +374,8 @@ host and pipeline on state port A               pipeline first, host in the next
 host write and fetch on one code memory         fetch first, write within 8 cycles
 host record copy and record write               copy waits for the record write to end
 dump record written during its read burst       burst from word 0 returns the older record whole,
-                                                DUMP_PENDING stays set for the new one
+                                                DUMP_PENDING stays set for the new one,
+                                                DUMP_OVERRUN set
 record written while DUMP_PENDING is set        record replaced, DUMP_OVERRUN set
 dump queue full                                 scheduler waits in whole 8-cycle visit slots
 sample arrives while the FIFO is full           sample dropped, FEn_OVERRUN set

@@ -118,15 +118,19 @@ receives v times the matching sideband value of the sample.
 
 A visit reads two adjacent words of its code. The first is word
 w = chip0 div 32, where chip0 is the VL chip of sample 0, and the second is
-word (w + 1) mod W of the same code, with W = 2 ceil(L / 64). Every chip of
-the visit is taken from the first word when chip div 32 equals w, and from the
-second word otherwise, at bit chip mod 32. The limits on code rate and tap
-spacing (Interface section 7.1) keep every chip of the visit within the two
-words. Because W is even, the two words always lie in different memories of a
-pair, and the second word wraps inside the code's own region. Where W is one
-word more than ceil(L / 32) (L mod 64 from 1 to 32), the last word is a copy of
-word 0, so a fetch of words W - 2 and W - 1 still finds chips 0 to 31 after the
-wrap.
+word (w + 1) mod W of the same code, with W = 2 ceil(L / 64). Because W is
+even, the two words always lie in different memories of a pair, and the
+second word wraps inside the code's own region. The visit's chip sequence
+holds chip (32 w + i) mod L in bit i (0 to 63). With c = L - 32 w chips from
+the start of word w to the code end, bits below c come from the two words,
+and bit i from c on is bit i - c of word 0.
+
+When c is 32 or less, the second word is word 0, or the copy of word 0 that
+fills the last word where W is one word more than ceil(L / 32) (L mod 64 from
+1 to 32). When c lies between 33 and 63, the code ends inside the second word,
+and the visit reads word 0 as a third word from the even memory of the pair
+one cycle after the pair. The limits on code rate and tap spacing (Interface,
+section 7.1) keep a visit within 29 chips, so its chips lie in bits 0 to 59.
 
 3.5 Epochs and dumps
 --------------------
@@ -268,8 +272,8 @@ Phase  State port A                     Source
 ====== ================================ ==========================
 
 A slot without a visit leaves its write cycles free as well. The code
-memory pair of a visit is busy in cycle 3 only, so the host reaches a code
-memory within 2 cycles.
+memory pair of a visit is busy in cycle 3, and in cycle 4 as well when the
+visit reads word 0, so the host reaches a code memory within 3 cycles.
 
 **Datapath steps**
 
@@ -283,11 +287,13 @@ Cycle   Step
 3       W1: rates, distance to the code end 2^16 L - P, chips left in the
         pair L - 32 w
 4       W2: dump period test E + 1 = N. Epoch test 64 R >= 2^16 L - P, new
-        phases, lane multiples l R, l RC
+        phases, lane multiples l R, l RC. Word 0 read when the code ends
+        inside the second word
 5       epoch and period test give the dump decision and the new epoch
         counter. Chip sequence of 64 bits from the code pair. Lane-cycle 0
         of the code NCO and the carrier lane phases
-6       credit returned by a visit that does not dump
+6       credit returned by a visit that does not dump. Word 0 into the chip
+        sequence past the code end
 5 + m   code NCO: lane fractions, sequence index, post-epoch lanes.
         Carrier NCO: lane phases PC + (8 m + l) RC
 6 + m   8-chip window and tap offsets. Subcarrier lane phases. Wipe-off
@@ -367,8 +373,9 @@ u_dump              RM_IHPSG13_1P_512x32_c2_bm_bist 48 records of 10 words at 10
 =================== =============================== ============================================
 
 A_DLY and B_DLY are tied high and the BIST inputs low. A visit reads one word
-pair from one code memory pair. The host writes a code memory in any cycle
-that the fetch does not use. Port B of the state memories carries only
+pair from one code memory pair, and word 0 from its even memory where
+section 3.4 needs it. The host writes a code memory in any cycle that the
+fetch does not use. Port B of the state memories carries only
 pipeline reads, and port A the write-back, host accesses and snapshot words.
 The dump memory serves the host's record copy first and record writes
 otherwise.
@@ -417,8 +424,10 @@ SPI         spi_clock    40 ns     spi_slave (MOSI on the rising edge, MISO on t
 =========== ============ ========= ==================================================
 
 The front-end and SPI clocks are unrelated to clk and to each other. The only
-falling-edge flops are the MISO shifter's, and the only clock gates are the two
-per sample window (one per half), whose test enable is scan_en.
+falling-edge flops are the MISO shifter's. Clock gates load the two halves of
+each sample window, the accumulator holds, the carrier NCO's and code
+generator's visit constants and chip sequence, the dump queue entries, the
+read buffer and the snapshot queue, and scan_en opens every one.
 
 Each front-end clock must stay within +-100 ppm of 16.368 MHz, the tolerance of
 a crystal reference. The two front-ends may run from separate references, so
@@ -525,7 +534,8 @@ SPI request fields     spi, request_write_q,            qualified         held f
 SPI response           clk, response_toggle_q           synchroniser      sync_2ff into spi_clock (rising edge)
 SPI read data          clk, response_data_q             qualified         loaded into the MISO shifter only when the
                                                                           synchronized response matches the request toggle
-tm_in                  pad                              synchroniser      sync_2ff into clk, then an edge detector
+tm_in                  pad                              synchroniser      sync_2ff into clk, then an edge detector that
+                                                                          needs a low sample taken after the release
 rst_n                  pad                              reset             reset_sync per clocked domain
 front-end soft reset   clk, fe0_release_q               reset             drives the front-end reset_sync
 SPI resets             rst_n, spi_csn                   other             asynchronous reset of the SPI domain, see 7.2
@@ -715,6 +725,7 @@ code word addresses          2         14-bit subtract, 16:1 length select and 1
 epoch test and new code      4         36-bit compare, 28-bit subtract and add, 2:1 select   3.5 ns
 phase
 chip sequence                5         2:1 word select, 32-bit rotate, 64 x 2:1 select       2.5 ns
+word 0 past the code end     6         32-bit shift, 32 x 2:1 select, then the chip window   4.0 ns
 sequence index               5 + m     20-bit add, then 6-bit add                            3.0 ns
 epoch remainder              5 + m     30-bit subtract                                       3.0 ns
 post-epoch lanes             5 + m     11-bit zero test, 19-bit compare                      2.0 ns

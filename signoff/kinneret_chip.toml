@@ -63,7 +63,7 @@ reason = "lockup latches where a scan chain passes between clock domains or cloc
 name   = ["u_pad_spi_miso.u_cell/pad", "u_pad_irq.u_cell/pad", "u_pad_err.u_cell/pad",
           "u_pad_tm_out.u_cell/pad", "u_pad_scan_out0.u_cell/pad", "u_pad_scan_out1.u_cell/pad",
           "u_pad_scan_out2.u_cell/pad", "u_pad_scan_out3.u_cell/pad"]
-reason = "the 10 pF board load lies inside the delay tables of sg13g2_IOPadOut30mA (to 15 pF), though above its Liberty max_capacitance"
+reason = "the 10 pF board load lies inside the delay tables of sg13g2_IOPadOut30mA (to 30 pF at every corner), though above its Liberty max_capacitance"
 
 # Feed points on the core ring's TopMetal2 stubs to the pad ring's supply
 # rails, the stub nearest each VDD and VSS pad (six stubs serve the nine
