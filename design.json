@@ -71,6 +71,7 @@
       "+test=workload",
       "+test=dump_all",
       "+test=codes",
+      "+test=wrap",
       "+test=epochs",
       "+test=snapshot",
       "+test=host_writes",
@@ -79,7 +80,8 @@
       "+test=soft_reset",
       "+test=time_mark+overrun +verilator+rand+reset+2 +verilator+seed+2",
       "+test=time_mark+scheduler +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=time_mark+drift"
+      "+test=time_mark+drift",
+      "+test=tm_reset"
     ]
   },
   "spec": "doc/spec.rst",

@@ -69,8 +69,9 @@ R13  the code column and the front-end pads       low    clk and the front-end p
 The cases of the second review are listed in the following table. S1 to S6
 each held for the plan as first written and were fixed in the specification.
 S7 and S8 were found while the reference model and the host bridge were
-written, S9 by a testbench run and S10 by reading the scheduler. S9 was
-fixed in the scheduler. S10 cannot occur at the host's write rate, so it was
+written, and the third word of S7 and S11 by runs at the chip's pins. S9 was
+found by a testbench run and S10 by reading the scheduler. S7, S9 and S11
+were fixed in the RTL. S10 cannot occur at the host's write rate, so it was
 left as it is.
 
 ==== ============================================ ====== ================================================== ========================================
@@ -92,10 +93,12 @@ S5   an epoch on a window boundary can make a     medium the wrap on the step in
 S6   a front-end soft reset can leave the FIFO    medium soft reset asserted asynchronously on both sides,  run soft_reset (12 FE0_RESET phases):
      sides out of step                                   held 32 core cycles, released synchronously in     passes
                                                          each domain
-S7   a code whose length L has L mod 64 from 1 to medium the host writes the padding word as a copy of word the model raises an error on any fetch
-     32 has a padding word, and a fetch that             0, and a visit's chip span must fit the two words  outside the two words; run codes avoids
-     wraps reads the padding instead of word 0                                                              such lengths, so the copy rule is not
-                                                                                                            exercised
+S7   a code whose length L has L mod 64 from 1 to medium the host writes the padding word as a copy of word run wrap (ten codes whose last word holds
+     32 has a padding word, and a fetch that             0. A visit whose code ends inside its second word  1 to 24 chips, five with the copy word,
+     wraps reads the padding instead of word 0. A        reads word 0 as a third word                       visits through the code end): passes, and
+     code whose last word holds 1 to 27 chips has                                                           fails on the two-word fetch. The model
+     visits that run through it into word 0, a                                                              raises an error on a chip outside the
+     third word                                                                                             fetched words
 S8   the burst prefetch reads word 0 of the next  medium DUMP_PENDING cleared at word 9 of the copied       runs workload and dump_all: pass
      record and would clear its DUMP_PENDING             record, not at word 0
      unread
@@ -109,6 +112,10 @@ S10  two passes whose last channels are disabled  low    none: each CHANNEL_CONF
      within 20 cycles: the scheduler has one             its own SPI word, at least 32 SCLK periods
      release timer, so the second pass's release         (150 core cycles) apart, so no second timer can
      is lost and its front-end stalls                    start while the first runs
+S11  tm_in high when rst_n rises: the cleared     medium the previous sample resets high and takes the      run tm_reset (tm_in high across rst_n,
+     synchronizer makes the first high sample            synchronized tm_in only from the second clk edge   rising during it, a pulse inside it, an
+     look like an edge, which sets TM_EVENT and          after the release, so an event needs a low         edge 24 cycles after it): passes, and
+     requests a snapshot                                 sample first                                       fails on the unarmed edge detector
 ==== ============================================ ====== ================================================== ========================================
 
 4 Testbench findings

@@ -254,6 +254,7 @@ Cycle   State port B               State port A             Code memories
 ======= ========================== ======================== ===========================
 0 - 7   read W0 to W7, one a cycle
 3                                                           read the word pair
+4                                                           read word 0 (section 3.4)
 8                                  write W0 (phases)
 9                                  write W2 (epoch counter)
 18 - 22                            write W3 to W7

@@ -2607,6 +2607,125 @@ module kinneret_tb;
   endtask
 
   // ==========================================================================
+  // tm_in across rst_n
+  // ==========================================================================
+  // rst_n low for 260 ns. tm_in rises and falls at the given times into it, and a
+  // negative time leaves it as it is.
+  task automatic tm_reset(input real rise_ns, input real fall_ns, output int since);
+    rst_n = 1'b0;
+    fork
+      begin
+        if (rise_ns >= 0.0) begin
+          #(rise_ns);
+          tm_in = 1'b1;
+        end
+      end
+      begin
+        if (fall_ns >= 0.0) begin
+          #(fall_ns);
+          tm_in = 1'b0;
+        end
+      end
+      #(260.0);
+    join
+    rst_n = 1'b1;
+    since = fe_total[0];
+    shadow_reset();
+    foreach (cfg_init[c]) cfg_init[c] = 2'b00;
+  endtask
+
+  // Nothing may be set after the release while tm_in does not rise again
+  task automatic tm_expect_quiet(input string what);
+    bit irq_seen;
+    #(10.0);
+    wr(A_IRQ_ENABLE, 32'h2);
+    irq_en   = 3'b010;
+    irq_seen = 1'b0;
+    for (int n = 0; n < 300; n++) begin
+      @(negedge clk);
+      if (irq !== 1'b0) irq_seen = 1'b1;
+    end
+    spi_read(A_STATUS, 5);
+    if (rbuf[0] !== 32'h0 || rbuf[2] !== 32'h0 || rbuf[3] !== 32'h0 || rbuf[4] !== 32'h0 || irq_seen)
+      fail($sformatf("%s: STATUS %h, IRQ_STATUS %h, SNAP_COUNT %h, TM_IN_WINDOW %h, irq %s, all 0 expected",
+                     what, rbuf[0], rbuf[2], rbuf[3], rbuf[4], irq_seen ? "high" : "low"));
+  endtask
+
+  // tm_in rises at sample 32 of a window at least one window on, and stays high
+  task automatic tm_rise_mid_window(input int since, output logic [31:0] window);
+    fe_wait_count(0, fe_count[0] + 64);
+    while ((fe_total[0] - since) % 64 != 32) fe_wait_count(0, fe_count[0] + 1);
+    window = {16'((fe_total[1] - since) / 64), 16'((fe_total[0] - since) / 64)};
+    tm_in  = 1'b1;
+    wait_cycles(6);
+  endtask
+
+  // One time mark since rst_n, then TM_EVENT cleared
+  task automatic tm_expect_event(input string what, input logic [31:0] window);
+    int polls;
+    polls = 0;
+    do begin
+      spi_read(A_STATUS, 5);
+      polls = polls + 1;
+      if (polls > 40) fail($sformatf("%s: SNAP_BUSY stays set", what));
+    end while (rbuf[0][3]);
+    if (rbuf[0] !== 32'h10 || rbuf[2] !== 32'h2 || rbuf[3] !== 32'h1 || rbuf[4] !== window || irq !== 1'b1)
+      fail($sformatf("%s: STATUS %h, IRQ_STATUS %h, SNAP_COUNT %h, TM_IN_WINDOW %h, irq %b, expected 10, 2, 1, %h, 1",
+                     what, rbuf[0], rbuf[2], rbuf[3], rbuf[4], irq, window));
+    wr(A_STATUS, 32'h10);
+    settle();
+    if (irq !== 1'b0) fail($sformatf("%s: irq high after TM_EVENT was cleared", what));
+    rd_expect(A_STATUS, 32'h0, {what, ": STATUS after clearing TM_EVENT"});
+  endtask
+
+  task automatic test_tm_reset();
+    logic [31:0] window;
+    int since;
+    watchdog_ns = 5.0e6;
+    chip_reset(300.0);
+    set_irq_enable(3'b010);
+    fe_start(FE_RANDOM, 0, 0, FE_OFFSET);
+
+    // Time mark before the reset
+    tm_rise_mid_window(0, window);
+    tm_expect_event("tm_in rising after chip reset", window);
+
+    // tm_in high before rst_n falls and after it rises
+    tm_reset(-1.0, -1.0, since);
+    tm_expect_quiet("tm_in high across rst_n");
+    tm_in = 1'b0;
+    tm_rise_mid_window(since, window);
+    tm_expect_event("tm_in rising after rst_n with tm_in high across it", window);
+
+    // tm_in rising while rst_n is low
+    tm_in = 1'b0;
+    wait_cycles(6);
+    tm_reset(100.0, -1.0, since);
+    tm_expect_quiet("tm_in rising during rst_n");
+    tm_in = 1'b0;
+    tm_rise_mid_window(since, window);
+    tm_expect_event("tm_in rising after rst_n with tm_in rising during it", window);
+
+    // Pulse inside the reset
+    tm_in = 1'b0;
+    wait_cycles(6);
+    tm_reset(60.0, 140.0, since);
+    tm_expect_quiet("tm_in pulse inside rst_n");
+
+    // Rising edge 24 core cycles after the release
+    tm_reset(-1.0, -1.0, since);
+    wait_cycles(24);
+    tm_in = 1'b1;
+    wait_cycles(6);
+    wr(A_IRQ_ENABLE, 32'h2);
+    irq_en = 3'b010;
+    settle();
+    tm_expect_event("tm_in rising 24 core cycles after rst_n", 32'h0);
+    tm_in = 1'b0;
+    fe_stop();
+  endtask
+
+  // ==========================================================================
   // Scheduler
   // ==========================================================================
   task automatic test_scheduler();
@@ -2760,6 +2879,7 @@ module kinneret_tb;
         "workload":    test_workload();
         "dump_all":    test_dump_all();
         "codes":       test_case("codes");
+        "wrap":        test_case("wrap");
         "epochs":      test_case("epochs");
         "snapshot":    test_snapshot();
         "host_writes": test_host_writes("epochs");
@@ -2768,6 +2888,7 @@ module kinneret_tb;
         "soft_reset":  test_soft_reset();
         "overrun":     test_overrun();
         "time_mark":   test_time_mark();
+        "tm_reset":    test_tm_reset();
         "scheduler":   test_scheduler();
         "drift":       test_drift();
         default: fail({"unknown test ", tests[t]});
