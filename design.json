@@ -70,18 +70,16 @@
     "plusargs": [
       "+test=workload",
       "+test=dump_all",
-      "+test=codes",
-      "+test=wrap",
+      "+test=codes+wrap",
       "+test=epochs",
       "+test=snapshot",
       "+test=host_writes",
       "+test=spi",
-      "+test=chip_reset",
+      "+test=chip_reset+tm_reset",
       "+test=soft_reset",
       "+test=time_mark+overrun +verilator+rand+reset+2 +verilator+seed+2",
       "+test=time_mark+scheduler +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=time_mark+drift",
-      "+test=tm_reset"
+      "+test=time_mark+drift"
     ]
   },
   "spec": "doc/spec.rst",

@@ -93,12 +93,13 @@ S5   an epoch on a window boundary can make a     medium the wrap on the step in
 S6   a front-end soft reset can leave the FIFO    medium soft reset asserted asynchronously on both sides,  run soft_reset (12 FE0_RESET phases):
      sides out of step                                   held 32 core cycles, released synchronously in     passes
                                                          each domain
-S7   a code whose length L has L mod 64 from 1 to medium the host writes the padding word as a copy of word run wrap (ten codes whose last word holds
-     32 has a padding word, and a fetch that             0. A visit whose code ends inside its second word  1 to 24 chips, five with the copy word,
-     wraps reads the padding instead of word 0. A        reads word 0 as a third word                       visits through the code end): passes, and
-     code whose last word holds 1 to 27 chips has                                                           fails on the two-word fetch. The model
-     visits that run through it into word 0, a                                                              raises an error on a chip outside the
-     third word                                                                                             fetched words
+S7   a code whose length L has L mod 64 from 1 to medium the host writes the padding word as a copy of word test wrap in run codes+wrap (ten codes
+     32 has a padding word, and a fetch that             0. A visit whose code ends inside its second word  whose last word holds 1 to 24 chips,
+     wraps reads the padding instead of word 0. A        reads word 0 as a third word                       five with the copy word, visits through
+     code whose last word holds 1 to 27 chips has                                                           the code end): passes, and fails on the
+     visits that run through it into word 0, a                                                              two-word fetch. The model raises an
+     third word                                                                                             error on a chip outside the fetched
+                                                                                                            words
 S8   the burst prefetch reads word 0 of the next  medium DUMP_PENDING cleared at word 9 of the copied       runs workload and dump_all: pass
      record and would clear its DUMP_PENDING             record, not at word 0
      unread
@@ -112,10 +113,11 @@ S10  two passes whose last channels are disabled  low    none: each CHANNEL_CONF
      within 20 cycles: the scheduler has one             its own SPI word, at least 32 SCLK periods
      release timer, so the second pass's release         (150 core cycles) apart, so no second timer can
      is lost and its front-end stalls                    start while the first runs
-S11  tm_in high when rst_n rises: the cleared     medium the previous sample resets high and takes the      run tm_reset (tm_in high across rst_n,
-     synchronizer makes the first high sample            synchronized tm_in only from the second clk edge   rising during it, a pulse inside it, an
-     look like an edge, which sets TM_EVENT and          after the release, so an event needs a low         edge 24 cycles after it): passes, and
-     requests a snapshot                                 sample first                                       fails on the unarmed edge detector
+S11  tm_in high when rst_n rises: the cleared     medium the previous sample resets high and takes the      test tm_reset in run chip_reset+tm_reset
+     synchronizer makes the first high sample            synchronized tm_in only from the second clk edge   (tm_in high across rst_n, rising during
+     look like an edge, which sets TM_EVENT and          after the release, so an event needs a low sample  it, a pulse inside it, an edge 24 cycles
+     requests a snapshot                                 first                                              after it): passes, and fails on the
+                                                                                                            unarmed edge detector
 ==== ============================================ ====== ================================================== ========================================
 
 4 Testbench findings

@@ -2611,7 +2611,7 @@ module kinneret_tb;
   // ==========================================================================
   // rst_n low for 260 ns. tm_in rises and falls at the given times into it, and a
   // negative time leaves it as it is.
-  task automatic tm_reset(input real rise_ns, input real fall_ns, output int since);
+  task automatic tm_reset(input real rise_ns, input real fall_ns, output int since [2]);
     rst_n = 1'b0;
     fork
       begin
@@ -2629,7 +2629,7 @@ module kinneret_tb;
       #(260.0);
     join
     rst_n = 1'b1;
-    since = fe_total[0];
+    since = fe_total;
     shadow_reset();
     foreach (cfg_init[c]) cfg_init[c] = 2'b00;
   endtask
@@ -2652,10 +2652,10 @@ module kinneret_tb;
   endtask
 
   // tm_in rises at sample 32 of a window at least one window on, and stays high
-  task automatic tm_rise_mid_window(input int since, output logic [31:0] window);
+  task automatic tm_rise_mid_window(input int since [2], output logic [31:0] window);
     fe_wait_count(0, fe_count[0] + 64);
-    while ((fe_total[0] - since) % 64 != 32) fe_wait_count(0, fe_count[0] + 1);
-    window = {16'((fe_total[1] - since) / 64), 16'((fe_total[0] - since) / 64)};
+    while ((fe_total[0] - since[0]) % 64 != 32) fe_wait_count(0, fe_count[0] + 1);
+    window = {16'((fe_total[1] - since[1]) / 64), 16'((fe_total[0] - since[0]) / 64)};
     tm_in  = 1'b1;
     wait_cycles(6);
   endtask
@@ -2680,14 +2680,15 @@ module kinneret_tb;
 
   task automatic test_tm_reset();
     logic [31:0] window;
-    int since;
+    int since [2];
     watchdog_ns = 5.0e6;
     chip_reset(300.0);
+    since = fe_total;
     set_irq_enable(3'b010);
     fe_start(FE_RANDOM, 0, 0, FE_OFFSET);
 
     // Time mark before the reset
-    tm_rise_mid_window(0, window);
+    tm_rise_mid_window(since, window);
     tm_expect_event("tm_in rising after chip reset", window);
 
     // tm_in high before rst_n falls and after it rises
