@@ -27,13 +27,31 @@ SYNTH_DB = $(ORFS_OUT)/1_synth.odb
 all: place
 
 # ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# The layout steps depend on a stamp of each input file, rewritten only when
+# the file's content changes, so a build folder kept from another checkout
+# keeps every step whose inputs are unchanged
+STAMPS  = $(BUILD_DIR)/stamps
+content = $(patsubst %,$(STAMPS)/%.sha1,$(patsubst $(CURDIR)/%,%,$(1)))
+
+$(STAMPS)/%.sha1: % FORCE
+	@mkdir -p $(@D)
+	@sha1sum < $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
 
 synth: $(SYNTH_DB)
 
 # ORFS does not see a change of its settings, so its results go first
-$(SYNTH_DB): $(VERILOG_FILES) $(wildcard constraints/*.sdc) flow/config.mk flow/keep_pads.tcl
+$(SYNTH_DB): $(call content,$(VERILOG_FILES) $(wildcard constraints/*.sdc) flow/config.mk flow/keep_pads.tcl)
 	mkdir -p $(BUILD_DIR)/logs
 	rm -f $(ORFS_OUT)/1_*
 	$(ORFS) synth 2>&1 | tee $(BUILD_DIR)/logs/1_synth.log
@@ -47,7 +65,7 @@ $(SYNTH_DB): $(VERILOG_FILES) $(wildcard constraints/*.sdc) flow/config.mk flow/
 
 # $(1) database written, $(2) database read, $(3) script
 define stage
-$(BUILD_DIR)/$(1).odb: $(2) flow/$(3).tcl flow/load.tcl flow/config.mk $(wildcard constraints/*.sdc)
+$(BUILD_DIR)/$(1).odb: $(2) $(call content,flow/$(3).tcl flow/load.tcl flow/config.mk $(wildcard constraints/*.sdc))
 	mkdir -p $(BUILD_DIR)/logs
 	$(OPENROAD) flow/$(3).tcl > $(BUILD_DIR)/logs/$(1).log 2>&1 || (tail -5 $(BUILD_DIR)/logs/$(1).log; exit 1)
 	test -f $$@
@@ -72,7 +90,8 @@ $(eval $(call stage,13_eco_2,$(BUILD_DIR)/13_eco.odb,eco_2))
 # The third round runs in two sessions, the first under the functional
 # constraints and the second under the shift constraints alone, and a third
 # session reads the result in func mode and writes its figures
-$(BUILD_DIR)/13_eco_3.odb: $(BUILD_DIR)/13_eco_2.odb flow/eco_3.tcl flow/load.tcl flow/config.mk $(wildcard constraints/*.sdc)
+$(BUILD_DIR)/13_eco_3.odb: $(BUILD_DIR)/13_eco_2.odb \
+                            $(call content,flow/eco_3.tcl flow/load.tcl flow/config.mk $(wildcard constraints/*.sdc))
 	mkdir -p $(BUILD_DIR)/logs
 	ECO_STEP=size $(OPENROAD) flow/eco_3.tcl > $(BUILD_DIR)/logs/13_eco_3_size.log 2>&1 \
 	  || (tail -5 $(BUILD_DIR)/logs/13_eco_3_size.log; exit 1)
@@ -85,7 +104,7 @@ $(BUILD_DIR)/13_eco_3.odb: $(BUILD_DIR)/13_eco_2.odb flow/eco_3.tcl flow/load.tc
 $(eval $(call stage,14_final,$(BUILD_DIR)/13_eco_3.odb,final))
 
 # The first two ECO rounds run eco.tcl and its clock procedures
-$(BUILD_DIR)/13_eco.odb $(BUILD_DIR)/13_eco_2.odb: flow/eco.tcl flow/clock_balance.tcl
+$(BUILD_DIR)/13_eco.odb $(BUILD_DIR)/13_eco_2.odb: $(call content,flow/eco.tcl flow/clock_balance.tcl)
 
 floorplan:     $(BUILD_DIR)/2_floorplan.odb
 pads:          $(BUILD_DIR)/3_pads.odb
@@ -117,7 +136,7 @@ FINAL_GDS = $(BUILD_DIR)/$(DESIGN_NAME).gds
 
 gds: $(FINAL_GDS)
 
-$(BUILD_DIR)/14_final.gds: $(BUILD_DIR)/14_final.odb flow/gds.py
+$(BUILD_DIR)/14_final.gds: $(BUILD_DIR)/14_final.odb $(call content,flow/gds.py)
 	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -r flow/gds.py > $(BUILD_DIR)/logs/14_gds.log 2>&1 || (tail -5 $(BUILD_DIR)/logs/14_gds.log; exit 1)
 	test -f $@
 
@@ -125,7 +144,7 @@ $(BUILD_DIR)/14_final.gds: $(BUILD_DIR)/14_final.odb flow/gds.py
 # Activ and GatPoly. The kit's script hands its width to the ring's Y axis,
 # so the die's height goes in as width. Its Metal fill leaves the routed core
 # under 25%, and its Activ fill does not end on a die this size.
-$(FINAL_GDS): $(BUILD_DIR)/14_final.gds flow/fill.py
+$(FINAL_GDS): $(BUILD_DIR)/14_final.gds $(call content,flow/fill.py)
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz \
 	  -r $(KLAYOUT_KIT)/tech/scripts/sealring.py \
 	  -rd width=$$(awk '/^DIEAREA/ {print $$8 / 1000}' $(BUILD_DIR)/14_final.def) \
