@@ -212,8 +212,9 @@ All eight outputs use sg13g2_IOPadOut30mA, and the design is timed with a
 10 pF board load on every output and 1 ns edges on every input. The 10 pF
 load lies above the pad's Liberty max_capacitance (2.6 pF at the slow corner)
 but inside its delay tables, which end at 30 pF at every corner, so a load
-above 30 pF has no timing model. At the slow corner the output pad alone takes 4.41 ns (tm_out)
-and 5.40 ns (spi_miso) into 10 pF (run R1, Board Timing, section 3).
+above 30 pF has no timing model. At the slow corner the output pad alone
+takes 4.41 ns (tm_out) and 5.40 ns (spi_miso) into 10 pF (run R1, Board
+Timing, section 3).
 
 7 Scan access
 =============
@@ -456,6 +457,13 @@ memory pin items that its release run R9 left open are closed in release
 ============================================ ==================================================
 Item                                         State
 ============================================ ==================================================
+RTL mends after release 1.1                  the code fetch of codes whose last chip word holds
+                                             1 to 27 chips and tm_in across rst_n are mended in
+                                             the RTL of main (commit 4edb5c9), and the
+                                             documents describe the mended RTL; the views and
+                                             figures of this document are release 1.1's, which
+                                             has both faults, until a release run of the mended
+                                             RTL passes sign-off
 Pinout                                       not checked against the previous part's pinout,
                                              which is not among the project's inputs (Pad
                                              List, section 1)
