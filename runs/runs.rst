@@ -211,6 +211,19 @@ R33  stopped, GR         -1.283    -266.6    -0.297    0        n/a    n/a      
 R34  clock tree          -0.327    -1.43     -0.425    n/a      n/a    n/a         19_tree_skew.rst
 ==== =================== ========= ========= ========= ======== ====== =========== ===================================
 
+The layout run of the RTL mends of commit 4edb5c9 is listed in the
+following table, one row for each stage it ended. R35 ran with NUM_CORES=6
+to the end of the global-route stage and NUM_CORES=10 from detailed routing
+on, in a build folder of its own.
+
+==== =================== ========= ========= ========= ======== ====== =========== ===================================
+Run  Stage reached       WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC    Area (um2)  Record
+==== =================== ========= ========= ========= ======== ====== =========== ===================================
+R35  placement           -0.004    -0.004    n/a       n/a      n/a    n/a         21_code_fetch_time_mark.rst
+R35  clock tree          +0.003    0.000     +0.086    n/a      n/a    n/a         21_code_fetch_time_mark.rst
+R35  GR, end of stage    -0.969    -75.96    -0.005    0        n/a    n/a         21_code_fetch_time_mark.rst
+==== =================== ========= ========= ========= ======== ====== =========== ===================================
+
 runs/signoff.csv holds the main figures that the sign-off command's record
 check compares with. It is written by the command itself, by
 ``signoff run signoff/kinneret_chip.toml --record``, here by the whole sign-off
