@@ -222,6 +222,7 @@ Run  Stage reached       WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC    Area (um2
 R35  placement           -0.004    -0.004    n/a       n/a      n/a    n/a         21_code_fetch_time_mark.rst
 R35  clock tree          +0.003    0.000     +0.086    n/a      n/a    n/a         21_code_fetch_time_mark.rst
 R35  GR, end of stage    -0.969    -75.96    -0.005    0        n/a    n/a         21_code_fetch_time_mark.rst
+R35  ECO, before repair  -1.853    -621.6    +0.012    0        0      n/a         21_code_fetch_time_mark.rst
 ==== =================== ========= ========= ========= ======== ====== =========== ===================================
 
 runs/signoff.csv holds the main figures that the sign-off command's record
