@@ -223,6 +223,7 @@ R35  placement           -0.004    -0.004    n/a       n/a      n/a    n/a      
 R35  clock tree          +0.003    0.000     +0.086    n/a      n/a    n/a         21_code_fetch_time_mark.rst
 R35  GR, end of stage    -0.969    -75.96    -0.005    0        n/a    n/a         21_code_fetch_time_mark.rst
 R35  ECO, before repair  -1.853    -621.6    +0.012    0        0      n/a         21_code_fetch_time_mark.rst
+R35  ECO, routed         -1.076    -81.97    -0.023    0        0      n/a         21_code_fetch_time_mark.rst
 ==== =================== ========= ========= ========= ======== ====== =========== ===================================
 
 runs/signoff.csv holds the main figures that the sign-off command's record
