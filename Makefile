@@ -370,7 +370,10 @@ signoff-full: $(FINAL_GDS)
 	signoff run signoff/kinneret_chip.toml -j $(NUM_CORES) -D build=$(BUILD_DIR) --out $(BUILD_DIR)/signoff_full $(SIGNOFF_ARGS)
 
 # Every level from a clean checkout to GDS, the sign-off command and the
-# project's own checks
+# project's own checks. board-timing, em-check and views-check read the
+# sign-off step's parasitics, drop and reports, so the steps run in this
+# order under make -j too
+.NOTPARALLEL: signoff
 signoff: signoff-full xcheck check-floorplan tm2-spacing tm2-spacing-fault clock-report board-timing \
          scan-shift scan-shift-fault em-check em-check-fault views views-check views-check-fault pad-check pad-check-fault
 

@@ -213,8 +213,10 @@ R34  clock tree          -0.327    -1.43     -0.425    n/a      n/a    n/a      
 
 The layout run of the RTL mends of commit 4edb5c9 is listed in the
 following table, one row for each stage it ended. R35 ran with NUM_CORES=6
-to the end of the global-route stage and NUM_CORES=10 from detailed routing
-on, in a build folder of its own.
+to the end of the global-route stage, NUM_CORES=10 for detailed routing and
+the first ECO round and NUM_CORES=14 from the second ECO round to the GDS,
+in a build folder of its own. Its build folder was lost before its sign-off
+step ended.
 
 ==== =================== ========= ========= ========= ======== ====== =========== ===================================
 Run  Stage reached       WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC    Area (um2)  Record
@@ -224,6 +226,8 @@ R35  clock tree          +0.003    0.000     +0.086    n/a      n/a    n/a      
 R35  GR, end of stage    -0.969    -75.96    -0.005    0        n/a    n/a         21_code_fetch_time_mark.rst
 R35  ECO, before repair  -1.853    -621.6    +0.012    0        0      n/a         21_code_fetch_time_mark.rst
 R35  ECO, routed         -1.076    -81.97    -0.023    0        0      n/a         21_code_fetch_time_mark.rst
+R35  ECO 2, routed       -0.070    -0.13     +0.042    0        0      n/a         21_code_fetch_time_mark.rst
+R35  ECO 3, routed       +0.067    0.00      +0.056    0        0      n/a         21_code_fetch_time_mark.rst
 ==== =================== ========= ========= ========= ======== ====== =========== ===================================
 
 runs/signoff.csv holds the main figures that the sign-off command's record
