@@ -22,7 +22,7 @@ SYNTH_DB = $(ORFS_OUT)/1_synth.odb
         detail_place place picture clean ci model-test xcheck check-floorplan \
         signoff-function signoff-early scan_chains cts shift_hold global_route detail_route eco eco_2 eco_3 \
         final route gds routed_picture views tm2-spacing clock-report signoff-full signoff \
-        pad-list board-timing scan-shift scan-shift-fault em-check em-check-fault tm2-spacing-fault
+        pad-list board-timing scan-shift scan-shift-fault em-check em-check-fault tm2-spacing-fault release
 
 all: place
 
@@ -376,6 +376,16 @@ signoff-full: $(FINAL_GDS)
 .NOTPARALLEL: signoff
 signoff: signoff-full xcheck check-floorplan tm2-spacing tm2-spacing-fault clock-report board-timing \
          scan-shift scan-shift-fault em-check em-check-fault views views-check views-check-fault pad-check pad-check-fault
+
+# The release run: the layout at the thread counts of the release run R36,
+# since the placer, the router and the repair rounds repeat a result exactly
+# only at the same count, then make -k signoff at SIGNOFF_CORES
+SIGNOFF_CORES ?= 7
+release:
+	$(MAKE) global_route NUM_CORES=6
+	$(MAKE) eco NUM_CORES=10
+	$(MAKE) gds NUM_CORES=14
+	$(MAKE) -k signoff NUM_CORES=$(SIGNOFF_CORES)
 
 # The test command of the README, run by .ci/run
 ci: model-test xcheck signoff-function place check-floorplan signoff-early
