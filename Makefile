@@ -22,7 +22,7 @@ SYNTH_DB = $(ORFS_OUT)/1_synth.odb
         detail_place place picture clean ci model-test xcheck check-floorplan \
         signoff-function signoff-early scan_chains cts shift_hold global_route detail_route eco eco_2 eco_3 \
         final route gds routed_picture views tm2-spacing clock-report signoff-full signoff \
-        pad-list board-timing scan-shift scan-shift-fault em-check em-check-fault tm2-spacing-fault release
+        pad-list board-timing scan-shift scan-shift-fault em-check em-check-fault tm2-spacing-fault release signoff-release
 
 all: place
 
@@ -371,21 +371,26 @@ signoff-full: $(FINAL_GDS)
 
 # Every level from a clean checkout to GDS, the sign-off command and the
 # project's own checks. board-timing, em-check and views-check read the
-# sign-off step's parasitics, drop and reports, so the steps run in this
-# order under make -j too
-.NOTPARALLEL: signoff
-signoff: signoff-full xcheck check-floorplan tm2-spacing tm2-spacing-fault clock-report board-timing \
-         scan-shift scan-shift-fault em-check em-check-fault views views-check views-check-fault pad-check pad-check-fault
+# sign-off step's parasitics, drop and reports, and views-check-fault writes
+# beside views-check, so under make -j each .WAIT lets the steps to its left
+# end first
+signoff: signoff-full xcheck check-floorplan tm2-spacing tm2-spacing-fault clock-report \
+         scan-shift scan-shift-fault views pad-check pad-check-fault \
+         .WAIT board-timing em-check em-check-fault views-check .WAIT views-check-fault
+
+# The release bars of the sign-off command, on the same build
+signoff-release: $(FINAL_GDS)
+	signoff run signoff/kinneret_chip.toml --release -j $(NUM_CORES) -D build=$(BUILD_DIR) --out $(BUILD_DIR)/signoff_release
 
 # The release run: the layout at the thread counts of the release run R36,
-# since the placer, the router and the repair rounds repeat a result exactly
-# only at the same count, then make -k signoff at SIGNOFF_CORES
-SIGNOFF_CORES ?= 7
+# since a layout result repeats exactly only at the same thread count, then
+# make signoff and the release bars side by side, each at SIGNOFF_CORES
+SIGNOFF_CORES ?= 6
 release:
 	$(MAKE) global_route NUM_CORES=6
 	$(MAKE) eco NUM_CORES=10
 	$(MAKE) gds NUM_CORES=14
-	$(MAKE) -k signoff NUM_CORES=$(SIGNOFF_CORES)
+	$(MAKE) -k -j4 signoff signoff-release NUM_CORES=$(SIGNOFF_CORES)
 
 # The test command of the README, run by .ci/run
 ci: model-test xcheck signoff-function place check-floorplan signoff-early
