@@ -84,7 +84,9 @@ iverilog -g2012 -DFUNCTIONAL -o "$out/sim.vvp" -s scan_shift_tb \
   tests/scan/scan_shift_tb.sv tests/scan/scan_cells.v "$out/netlist.v" "${models[@]}" \
   > "$out/build.log" 2>&1 || { grep -v "sorry: ifnone" "$out/build.log" | tail -20; abort "the bench does not build"; }
 
-timeout 600 vvp -n "$out/sim.vvp" "${plusargs[@]}" > "$out/run.log" 2>&1
+# The flush of the final netlist takes about 500 s alone and over 600 s
+# beside both sign-off runs, so the limit is 1,800 s
+timeout 1800 vvp -n "$out/sim.vvp" "${plusargs[@]}" > "$out/run.log" 2>&1
 status=$?
 grep -E '^(chain|[0-3] )|^scan_out|^SCAN' "$out/run.log"
 [[ $status -eq 0 ]] || abort "the simulation stopped with status $status, see $out/run.log"
