@@ -45,7 +45,7 @@ the clock pin to the output pin, plus the setup uncertainty.
 2 Results
 =========
 
-The figures of the release run R25 (release 1.1, commit 1084dc1) are given
+The figures of the release run R36 (release 1.1.1, commit 9e04318) are given
 in the following table. make board-timing ran inside that run's make
 signoff, with the SPEFs of its sign-off step. The worst pin is named where
 an item covers several pins, and margins are in ns. A negative hold figure
@@ -55,32 +55,34 @@ changing that much before the edge.
 ============================== ================ ============== ============== ====== ===========
 Item                           Requirement      Slow           Fast           Margin Run
 ============================== ================ ============== ============== ====== ===========
-fe0_i, fe0_q setup to fe0_clk  10 ns given      5.08 ns needed 2.65 ns needed 4.92   R25
-rising                                          (fe0_i[0])     (fe0_i[0])
-fe0_i, fe0_q hold after        2 ns given       -2.63 ns       -1.10 ns       3.10   R25
-fe0_clk rising                                  (fe0_q[1])     (fe0_q[1])
-fe1_i, fe1_q setup to fe1_clk  10 ns given      4.96 ns needed 2.62 ns needed 5.04   R25
-rising                                          (fe1_i[0])     (fe1_q[0])
-fe1_i, fe1_q hold after        2 ns given       -2.66 ns       -1.12 ns       3.12   R25
-fe1_clk rising                                  (fe1_i[1])     (fe1_i[1])
-spi_mosi, spi_csn setup to     10 ns given      6.99 ns needed 3.13 ns needed 3.01   R25
+fe0_i, fe0_q setup to fe0_clk  10 ns given      5.19 ns needed 2.69 ns needed 4.81   R36
+rising                                          (fe0_i[1])     (fe0_i[1])
+fe0_i, fe0_q hold after        2 ns given       -2.40 ns       -0.97 ns       2.97   R36
+fe0_clk rising                                  (fe0_i[0])     (fe0_i[0])
+fe1_i, fe1_q setup to fe1_clk  10 ns given      5.05 ns needed 2.65 ns needed 4.95   R36
+rising                                          (fe1_i[0])     (fe1_i[0])
+fe1_i, fe1_q hold after        2 ns given       -2.66 ns       -1.13 ns       3.13   R36
+fe1_clk rising                                  (fe1_q[1])     (fe1_q[1])
+spi_mosi, spi_csn setup to     10 ns given      7.08 ns needed 3.33 ns needed 2.92   R36
 spi_sclk rising                                 (spi_mosi)     (spi_mosi)
-spi_mosi, spi_csn hold after   2 ns given       -2.00 ns       -0.69 ns       2.69   R25
-spi_sclk rising                                 (spi_csn)      (spi_mosi)
-spi_miso valid after spi_sclk  15 ns at most    8.66 ns        4.29 ns        6.34   R25
+spi_mosi, spi_csn hold after   2 ns given       -1.28 ns       -0.77 ns       2.77   R36
+spi_sclk rising                                 (spi_csn)      (spi_csn)
+spi_miso valid after spi_sclk  15 ns at most    8.86 ns        4.39 ns        6.14   R36
 falling
-tm_out valid after clk rising  12 ns at most    8.73 ns        4.02 ns        3.27   R25
-irq, err valid after clk       12 ns at most    8.21 ns        3.69 ns        3.79   R25
-rising                                          (irq)          (irq)
+tm_out valid after clk rising  12 ns at most    9.00 ns        4.13 ns        3.00   R36
+irq, err valid after clk       12 ns at most    8.15 ns        3.72 ns        3.85   R36
+rising                                          (err)          (err)
 tm_out high time               8 core cycles    8 cycles, RTL  n/a            n/a    time_mark
 ============================== ================ ============== ============== ====== ===========
 
-Every item meets its requirement on R25. Setup margins are smallest at the
+Every item meets its requirement on R36. Setup margins are smallest at the
 slow corner and hold margins at the fast one. irq and err are held to the
 time-mark output's budget of 12 ns from the clock pin, since the
 requirements give these level outputs none (Interface, section 1). The
-figures differ from those of the release run R9 of release 1.0 by at most
-0.12 ns (tm_out at slow).
+figures differ from those of the release run R25 of release 1.1 by at most
+0.72 ns (the SPI hold at slow, spi_csn in both runs, -1.28 ns against
+-2.00 ns), and the least margin is 2.77 ns (spi_csn hold at fast), where
+R25's was 2.69 ns (spi_mosi hold at fast).
 
 3 Output paths
 ==============
@@ -99,7 +101,7 @@ property of the logic and not of the pin timing, so it is checked by the
 testbench and not by the timer. Run time_mark counts the high time of every
 tm_out pulse on the falling edges of clk and fails on any width other than 8.
 It passed in the testbench check and in gate-level simulation of the whole
-sign-off run of the release run R25.
+sign-off run of the release run R36.
 
 5 Measurement
 =============
@@ -115,5 +117,6 @@ pin and one per item in the form::
 
 with every time in ns. The script stops with an error when an input file is
 missing or when a pin has no timed path to its clock, so a missing figure
-never passes as a blank. The R25 figures above were produced by the release
-run's make signoff, in its own build folder.
+never passes as a blank. The R36 figures above were produced by
+``make board-timing`` on the release run's build, from the SPEFs of its
+sign-off step.

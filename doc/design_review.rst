@@ -34,10 +34,10 @@ R2   all channels dump in one window and three    high   dump queue of 4 records
                                                          when the record starts writing
 R3   the first SPI frame after rst_n loses two    high   shifter reset by rst_n or spi_csn, both            runs spi and chip_reset: pass
      bits to an SCLK-clocked reset synchronizer          asynchronous, handshake toggles by rst_n only
-R4   no output pad meets its Liberty capacitance  high   sg13g2_IOPadOut30mA, outside pins listed as macro  release run R25: sign-off holds the eight
+R4   no output pad meets its Liberty capacitance  high   sg13g2_IOPadOut30mA, outside pins listed as macro  release run R36: sign-off holds the eight
      at 10 pF, and the 4 mA pad makes tm_out 13.1        pins within the delay tables                       output pads to their tables; make
      ns                                                                                                     board-timing: every output met, least
-                                                                                                            margin 3.27 ns (tm_out)
+                                                                                                            margin 3.00 ns (tm_out)
 R5   a host write in the free slot meets a port B medium host writes wait for an in-flight visit, field     run host_writes (95 accesses at drifting
      read of the same word, or is overwritten by         masks on both writers                              offsets): passes, with the RTL assertion
      the write-back                                                                                         against a same-address read and write
@@ -51,11 +51,11 @@ R8   an old accumulator value that arrives after  medium old values are read bef
                                                          post-epoch sum takes the restarted integration
 R9   LANES of 9 to 12 overflows the dump memory   medium channels min(6 LANES, 64), ring of 51 record slots run F6: 49,574 cells at LANES = 8, kept
                                                          above 51 channels, not built at LANES = 8          at 8 (specification, section 11)
-R10  early memory clocks break skew, and memory   medium memory clocks balanced with the flops, input hold  make clock-report on release run R25:
-     input hold is still short by 0.5 ns                 fixed with delay cells                             memories 0.098 ns (slow) and 0.006 ns
-                                                                                                            (fast) ahead, skew 0.545 ns at slow and
-                                                                                                            0.268 ns at fast; sign-off: setup +0.131
-                                                                                                            ns and hold +0.041 ns, met at every corner
+R10  early memory clocks break skew, and memory   medium memory clocks balanced with the flops, input hold  make clock-report on release run R36:
+     input hold is still short by 0.5 ns                 fixed with delay cells                             memories 0.124 ns (slow) and 0.058 ns
+                                                                                                            (fast) ahead, skew 0.504 ns at slow and
+                                                                                                            0.276 ns at fast; sign-off: setup +0.067
+                                                                                                            ns and hold +0.052 ns, met at every corner
 R11  read registers pushed out of blocked pin     medium open pin channels with a placement region per      run T3: read slack +1.00 to +1.20 ns for
      channels lose 0.4 ns of read slack                  memory for its read registers                      every memory
 R12  an epoch on lane 0 drops 8 samples           low    an epoch on lane 0 is a lane-cycle boundary        run epochs: passes

@@ -854,17 +854,17 @@ memory's pin channel are placed inside that channel's region, which left
 two clock pins over 150 ps at typical in R9, against 53 on R3. Static IR
 drop on R9 is 0.53% on VDD and 0.47% on VSS with the workload's activity,
 and no TopMetal2 lines break TM2.bR.
-On the release run R25 of release 1.1, whose second repair round delays
+On the release run R36 of release 1.1.1, whose second repair round delays
 every early clock branch into a 0.5 ns window below the latest register
 and gives register clock pins over 150 ps their own buffer, the insertion
-is 2.45 to 2.99 ns at slow and 1.09 to 1.35 ns at fast, the skew 0.545 ns
-at slow and 0.268 ns at fast, the memory clock pins 0.098 and 0.006 ns
-ahead of the flops' mean, hold buffers 1.01% of the cell area, and no
-clock pin over 150 ps at typical (105 ps at worst). Static IR drop on R25
-is 0.55% on VDD and 0.48% on VSS. Before the ECO rounds balance it, the
-routed tree spreads over 1.12 ns at slow (2.07 to 3.19 ns), against
-0.70 ns in the tree stage's own estimate (Run record: clock arrivals at the
-tree stage and after routing, by branch).
+is 2.52 to 3.02 ns at slow and 1.10 to 1.37 ns at fast, the skew 0.504 ns
+at slow and 0.276 ns at fast, the memory clock pins 0.124 and 0.058 ns
+ahead of the flops' mean, hold buffers 1.06% of the cell area, and no
+clock pin over 150 ps at typical (112 ps at worst). Static IR drop on R36
+is 0.54% on VDD and 0.47% on VSS. Before the ECO rounds balance it, the
+routed tree spreads over 1.31 ns at slow (2.09 to 3.40 ns), against
+0.77 ns in the tree stage's own estimate (Run record: code fetch through a
+short last word and tm_in across rst_n, R35 and R36).
 
 13 RTL freeze
 =============

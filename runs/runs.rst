@@ -216,7 +216,9 @@ following table, one row for each stage it ended. R35 ran with NUM_CORES=6
 to the end of the global-route stage, NUM_CORES=10 for detailed routing and
 the first ECO round and NUM_CORES=14 from the second ECO round to the GDS,
 in a build folder of its own. Its build folder was lost before its sign-off
-step ended.
+step ended. R36 built the same layout again at the same thread counts in a
+new build folder, and its sign-off row is sign-off's, with hold the least of
+both modes at fast.
 
 ==== =================== ========= ========= ========= ======== ====== =========== ===================================
 Run  Stage reached       WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC    Area (um2)  Record
@@ -228,11 +230,20 @@ R35  ECO, before repair  -1.853    -621.6    +0.012    0        0      n/a      
 R35  ECO, routed         -1.076    -81.97    -0.023    0        0      n/a         21_code_fetch_time_mark.rst
 R35  ECO 2, routed       -0.070    -0.13     +0.042    0        0      n/a         21_code_fetch_time_mark.rst
 R35  ECO 3, routed       +0.067    0.00      +0.056    0        0      n/a         21_code_fetch_time_mark.rst
+R36  placement           -0.004    -0.004    n/a       n/a      n/a    n/a         21_code_fetch_time_mark.rst
+R36  clock tree          +0.003    0.000     +0.086    n/a      n/a    n/a         21_code_fetch_time_mark.rst
+R36  GR, end of stage    -0.969    -75.96    -0.005    0        n/a    n/a         21_code_fetch_time_mark.rst
+R36  ECO, before repair  -1.853    -621.6    +0.012    0        0      n/a         21_code_fetch_time_mark.rst
+R36  ECO, routed         -1.076    -81.97    -0.023    0        0      n/a         21_code_fetch_time_mark.rst
+R36  ECO 2, routed       -0.070    -0.13     +0.042    0        0      n/a         21_code_fetch_time_mark.rst
+R36  ECO 3, routed       +0.067    0.00      +0.056    0        0      1,251,145   21_code_fetch_time_mark.rst
+R36  GDS, sign-off       +0.067    0.00      +0.052    0        0      1,251,145   21_code_fetch_time_mark.rst
 ==== =================== ========= ========= ========= ======== ====== =========== ===================================
 
 runs/signoff.csv holds the main figures that the sign-off command's record
 check compares with. It is written by the command itself, by
 ``signoff run signoff/kinneret_chip.toml --record``, here by the whole sign-off
-run of the closing run R18 (``make signoff SIGNOFF_ARGS=--record``), and
-committed as written. The release run R25 ran without --record and its
-record check compared it with that file.
+run of the release run R36 (``make release SIGNOFF_ARGS=--record``), and
+committed as written. Before it the file held the figures of the closing
+run R18, with which the release run R25's record check and R36's release
+bars compared.
